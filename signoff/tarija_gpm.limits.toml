@@ -88,3 +88,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cu32_cycles"     # FIGURE cu32_cycles from the sustained workload
 max = 7500
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"          # fixed at RTL freeze: die 255.42 x 131.76 um
+max = 33655
