@@ -34,7 +34,8 @@ runs are named by their plusargs in design.json.
        ``hold_q2`` the read-data registers and everything after them one edge
        later.
      - bench ``test=random`` (random ``res_ready`` drops of one cycle and
-       longer, bit-exact)
+       longer, bit-exact), and the freeze check on RTL in every bench run
+       (``scripts/freeze_check.sh``, sign-off fault ``late_lane_hold``)
    * - 3
      - The kit's SRAM model ORs writes into the old word.
      - high

@@ -304,6 +304,26 @@ The result receiver must hold ``res_ready`` high whenever it has room, and must
 not wait for ``res_valid`` before raising it. With ``res_ready`` low the search
 is frozen, so a receiver that waits for a result hangs the block.
 
+We check the freeze on RTL in every run of the testbench, built with
+``FREEZE_CHECK`` by ``scripts/freeze_check.sh``:
+
+* Once two consecutive rising edges have sampled the request (``!res_ready``
+  or the loader-dry request) high, the clock-gate enables of the loader's read
+  side, the sequencer and the lanes must stay low, and so must the SRAM read
+  enables, until an edge samples the request low.
+* The registers behind those gates must keep the values of the second edge
+  up to and including that edge.
+* The sequencer's issue group is held to both only while its issue register
+  holds a row, because an empty issue register may take its first row during
+  a hold. That row is not read before the release.
+* A run that checks no cycle of a hold fails.
+
+Sign-off builds the testbench without the check, because it allows no
+reference inside the design and the netlists keep no hierarchy. Its netlist
+runs therefore check bit-exact results under the same back-pressure and stream
+gaps only. The sign-off fault ``late_lane_hold`` delays the hold to the lanes
+by one cycle, and the check must fail on it.
+
 Clock gating
 ~~~~~~~~~~~~
 

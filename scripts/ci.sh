@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: lock, design and bench (with mutants and coverage), model, flow to global placement, early sign-off, floorplan targets.
+# Landing checks: lock, design and bench (with mutants and coverage), model, freeze check, flow to global placement, early sign-off, floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
@@ -41,6 +41,7 @@ step lock signoff lock
 step model_cases python3 model/gen_cases.py --check
 step model_hand python3 model/check_hand.py
 step function signoff_only build/signoff/ci_function lock,design,bench,mutants,coverage
+step freeze scripts/freeze_check.sh
 step xcheck scripts/xcheck.sh
 step xcheck_selftest scripts/xcheck.sh --selftest
 step place make ci-place THREADS="$threads"

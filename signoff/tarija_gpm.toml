@@ -22,6 +22,13 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# FAULTS
+[[fault]]
+name = "late_lane_hold"
+patch = "tests/cases/faults/late_lane_hold.patch"
+command = "scripts/freeze_check.sh"
+says = "freeze: lane gate enables are 11111111"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -511,6 +511,191 @@ module tarija_gpm_tb;
     res_ready <= !(ready_force_low || left > 0 || chop_low);
   end
 
+`ifdef FREEZE_CHECK
+  // FREEZE CHECK
+
+  // Built only on RTL by scripts/freeze_check.sh, because it names registers inside the design,
+  // which the netlists and signoff's flattened mutant builds do not keep. Registers and gate
+  // enables are sampled at the falling edge, once the gated clocks have settled.
+  localparam int FreezeLanes = 4;
+
+  initial
+    if ($bits(dut.lane_cost) != 26 * FreezeLanes)
+      fail($sformatf("freeze: the check covers %0d lanes, the design has %0d", FreezeLanes, $bits(dut.lane_cost) / 26));
+
+  wire hold_request = !res_ready || dut.u_seq.dry_req;
+
+  // REGISTER GROUPS
+
+  // The issue group of the sequencer may step while its issue register is empty, and stops once
+  // it holds a row. It is therefore checked only while iss_valid is high.
+  wire [665:0] sequencer_issue_registers = {
+    dut.u_seq.p1_act, dut.u_seq.p1_ox, dut.u_seq.p1_oy, dut.u_seq.p1_rank, dut.u_seq.p1_xsel,
+    dut.u_seq.p1_fx, dut.u_seq.p1_fy, dut.u_seq.p1_iy, dut.u_seq.p1_part, dut.u_seq.p1_first,
+    dut.u_seq.p1_last, dut.u_seq.p1_final,
+    dut.u_seq.cur_act, dut.u_seq.cur_ox, dut.u_seq.cur_oy, dut.u_seq.cur_rank, dut.u_seq.cur_cfg,
+    dut.u_seq.cur_part, dut.u_seq.cur_first, dut.u_seq.cur_last, dut.u_seq.cur_final,
+    dut.u_seq.cur_base, dut.u_seq.cur_row_last,
+    dut.u_seq.row, dut.u_seq.strip_end, dut.u_seq.org_row, dut.u_seq.emit1_row, dut.u_seq.strip,
+    dut.u_seq.last_strip, dut.u_seq.strip_word, dut.u_seq.strip_shift, dut.u_seq.word,
+    dut.u_seq.org_word, dut.u_seq.next_strip_word,
+    dut.u_seq.iss_ref_addr, dut.u_seq.iss_rot, dut.u_seq.iss_shift, dut.u_seq.iss_org_bank,
+    dut.u_seq.iss_org_addr, dut.u_seq.iss_part, dut.u_seq.iss_cfg,
+    dut.u_seq.iss_valid, dut.u_seq.iss_org_valid, dut.u_seq.iss_first, dut.u_seq.iss_last,
+    dut.u_seq.iss_part_last, dut.u_seq.iss_emit0, dut.u_seq.iss_emit1,
+    dut.u_seq.job_wcode, dut.u_seq.job_hcode, dut.u_seq.job_tag, dut.u_seq.job_sx0,
+    dut.u_seq.job_sy0, dut.u_seq.job_sx1, dut.u_seq.job_sy1, dut.u_seq.job_half, dut.u_seq.job_big,
+    dut.u_seq.plan_cx, dut.u_seq.plan_cy,
+    dut.u_seq.state, dut.u_seq.have_desc, dut.u_seq.settle, dut.u_seq.plan_part,
+    dut.u_seq.plan_stage, dut.u_seq.plan_k0,
+    dut.u_seq.queue[0], dut.u_seq.queue[1], dut.u_seq.queue_wr
+  };
+
+  wire [204:0] sequencer_compare_registers = {
+    dut.u_seq.c1_valid, dut.u_seq.result_pending, dut.u_seq.queue_rd,
+    dut.u_seq.c1_first, dut.u_seq.c1_last, dut.u_seq.c1_final, dut.u_seq.c1_key,
+    dut.u_seq.inc_cost, dut.u_seq.inc_rank, dut.u_seq.best_ox, dut.u_seq.best_oy,
+    dut.u_seq.result_part, dut.u_seq.result_tag, dut.u_seq.result_sx, dut.u_seq.result_sy
+  };
+
+  wire [830:0] loader_read_registers = {
+    dut.u_loader.s1_valid, dut.u_loader.s1_org_read, dut.u_loader.s1_rot, dut.u_loader.s1_shift,
+    dut.u_loader.s1_org_bank, dut.u_loader.s1_part, dut.u_loader.s1_first, dut.u_loader.s1_last,
+    dut.u_loader.s1_emit0, dut.u_loader.s1_emit1, dut.u_loader.s1_cfg,
+    dut.u_loader.ref_rd0, dut.u_loader.ref_rd1, dut.u_loader.ref_rd2, dut.u_loader.ref_rd3,
+    dut.u_loader.org_rd0, dut.u_loader.org_rd1, dut.u_loader.org_rd2, dut.u_loader.org_rd3,
+    dut.u_loader.s2_valid, dut.u_loader.s2_rot, dut.u_loader.s2_shift, dut.u_loader.s2_org_bank,
+    dut.u_loader.s2_part, dut.u_loader.s2_first, dut.u_loader.s2_last, dut.u_loader.s2_emit0,
+    dut.u_loader.s2_emit1, dut.u_loader.s2_cfg,
+    dut.u_loader.bc_valid, dut.u_loader.bc_first, dut.u_loader.bc_last, dut.u_loader.bc_emit0,
+    dut.u_loader.bc_emit1, dut.u_loader.bc_cfg, dut.u_loader.bc_seg, dut.u_loader.bc_org,
+    dut.u_loader.bc_wgt
+  };
+
+  // The read enables stand in for the SRAMs' own output registers, whose model drives unknown
+  // data on every idle cycle.
+  wire [15:0] frozen_enables = {
+    dut.u_seq.u_compare_gate.en,
+    dut.u_loader.u_cg_issue.en,
+    dut.u_loader.u_cg_ref_rd0.en, dut.u_loader.u_cg_ref_rd1.en,
+    dut.u_loader.u_cg_ref_rd2.en, dut.u_loader.u_cg_ref_rd3.en,
+    dut.u_loader.u_cg_org_rd0.en, dut.u_loader.u_cg_org_rd1.en,
+    dut.u_loader.u_cg_org_rd2.en, dut.u_loader.u_cg_org_rd3.en,
+    dut.u_loader.u_cg_align.en,
+    dut.u_loader.ref_read, dut.u_loader.org_read
+  };
+
+  wire [2*FreezeLanes-1:0]    lane_enables;
+  wire [1534:0]               lane_registers [0:FreezeLanes-1];
+
+  for (genvar lane = 0; lane < FreezeLanes; lane++) begin : g_lane_freeze
+    wire [43:0]  select;
+    wire [867:0] filters;
+
+    for (genvar j = 0; j < 11; j++) begin : g_select
+      assign select[4*j +: 4] = dut.g_lane[lane].u_lane.g_window[j].select_round;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_filter
+      assign filters[217*k +: 217] = {
+        dut.g_lane[lane].u_lane.g_hfilter[k].phase_x0,
+        dut.g_lane[lane].u_lane.hsum1[k], dut.g_lane[lane].u_lane.hcarry1[k],
+        dut.g_lane[lane].u_lane.g_column[k].mirror_y1, dut.g_lane[lane].u_lane.g_column[k].column2,
+        dut.g_lane[lane].u_lane.g_vfilter[k].phase_y2,
+        dut.g_lane[lane].u_lane.vsum3[k], dut.g_lane[lane].u_lane.vcarry3[k]
+      };
+    end
+
+    assign lane_enables[2*lane +: 2] = {dut.g_lane[lane].u_lane.u_gate_ctrl.en,
+                                        dut.g_lane[lane].u_lane.u_gate_data.en};
+
+    assign lane_registers[lane] = {
+      dut.g_lane[lane].u_lane.last_q, dut.g_lane[lane].u_lane.act_q,
+      dut.g_lane[lane].u_lane.cfg_round, select,
+      dut.g_lane[lane].u_lane.window0, dut.g_lane[lane].u_lane.orgw0,
+      dut.g_lane[lane].u_lane.first0, dut.g_lane[lane].u_lane.emit0_0,
+      dut.g_lane[lane].u_lane.emit1_0,
+      dut.g_lane[lane].u_lane.orgw_prev, dut.g_lane[lane].u_lane.orgw1,
+      dut.g_lane[lane].u_lane.mirror_x1, dut.g_lane[lane].u_lane.phase_y1,
+      dut.g_lane[lane].u_lane.first1, dut.g_lane[lane].u_lane.emit1,
+      dut.g_lane[lane].u_lane.orgw2, dut.g_lane[lane].u_lane.first2, dut.g_lane[lane].u_lane.emit2,
+      dut.g_lane[lane].u_lane.orgw3, dut.g_lane[lane].u_lane.first3, dut.g_lane[lane].u_lane.emit3,
+      dut.g_lane[lane].u_lane.pred4, dut.g_lane[lane].u_lane.orgw4,
+      dut.g_lane[lane].u_lane.first4, dut.g_lane[lane].u_lane.emit4,
+      dut.g_lane[lane].u_lane.diff5, dut.g_lane[lane].u_lane.wgt5,
+      dut.g_lane[lane].u_lane.first5, dut.g_lane[lane].u_lane.emit5,
+      dut.g_lane[lane].u_lane.wsum6, dut.g_lane[lane].u_lane.first6, dut.g_lane[lane].u_lane.emit6,
+      dut.g_lane[lane].u_lane.total, filters
+    };
+  end
+
+  // WINDOW AND COMPARE
+
+  int  hold_edges = 0;          // rising edges in a row that sampled the request
+  bit  request_sampled = 1'b0;  // what the next rising edge samples
+  bit  frozen = 1'b0;           // the edge ahead must leave the frozen groups as they are
+  bit  issue_frozen = 1'b0;     // the same for the sequencer's issue group
+  int  frozen_edges = 0;        // edges checked since the freeze edge
+  int  freeze_cycles = 0;
+  int  issue_freeze_cycles = 0;
+  int  freeze_holds = 0;
+
+  logic [665:0]  sequencer_issue_frozen;
+  logic [204:0]  sequencer_compare_frozen;
+  logic [830:0]  loader_read_frozen;
+  logic [1534:0] lane_frozen [0:FreezeLanes-1];
+
+  always @(negedge clk) begin
+    bit window;
+
+    if (frozen) begin
+      frozen_edges++;
+      freeze_cycles++;
+      if (sequencer_compare_registers !== sequencer_compare_frozen)
+        fail($sformatf("freeze: sequencer compare registers changed at edge %0d after the freeze edge", frozen_edges));
+      if (loader_read_registers !== loader_read_frozen)
+        fail($sformatf("freeze: loader read-side registers changed at edge %0d after the freeze edge", frozen_edges));
+      for (int lane = 0; lane < FreezeLanes; lane++)
+        if (lane_registers[lane] !== lane_frozen[lane])
+          fail($sformatf("freeze: lane %0d registers changed at edge %0d after the freeze edge", lane, frozen_edges));
+    end
+    if (issue_frozen) begin
+      issue_freeze_cycles++;
+      if (sequencer_issue_registers !== sequencer_issue_frozen)
+        fail($sformatf("freeze: sequencer issue registers changed at edge %0d after the freeze edge", frozen_edges));
+    end
+
+    hold_edges = request_sampled ? hold_edges + 1 : 0;
+    window = armed && dut.srst === 1'b0 && hold_edges >= 2;
+
+    if (window) begin
+      if (frozen_enables !== '0)
+        fail($sformatf("freeze: loader or compare enables are %b, %0d edges into a hold", frozen_enables, hold_edges));
+      if (lane_enables !== '0)
+        fail($sformatf("freeze: lane gate enables are %b, %0d edges into a hold", lane_enables, hold_edges));
+      if (dut.u_seq.iss_valid && dut.u_seq.u_issue_gate.en !== 1'b0)
+        fail($sformatf("freeze: issue gate enabled with a row issued, %0d edges into a hold", hold_edges));
+    end
+
+    // snapshots at the freeze edge, and for the issue group at the edge where it took its row
+    if (window && !frozen) begin
+      freeze_holds++;
+      frozen_edges = 0;
+      sequencer_compare_frozen = sequencer_compare_registers;
+      loader_read_frozen = loader_read_registers;
+      for (int lane = 0; lane < FreezeLanes; lane++)
+        lane_frozen[lane] = lane_registers[lane];
+    end
+    if (window && !issue_frozen)
+      sequencer_issue_frozen = sequencer_issue_registers;
+
+    frozen = window;
+    issue_frozen = window && dut.u_seq.iss_valid;
+    request_sampled = hold_request && dut.srst === 1'b0;
+  end
+
+`endif
+
   // STREAM SOURCES
 
   always @(posedge clk) begin
@@ -992,6 +1177,12 @@ module tarija_gpm_tb;
       if (test_name == "ring_reset" && ring_resets == 0)
         fail("no ring reset was applied");
 
+`ifdef FREEZE_CHECK
+      if (freeze_cycles == 0)
+        fail("freeze: no cycle of a hold was checked");
+      $display("freeze: %0d cycles checked in %0d holds, %0d of those cycles with a row issued",
+               freeze_cycles, freeze_holds, issue_freeze_cycles);
+`endif
       $display("stimulus: %0d cycles of res_ready low, %0d long drops (%0d aimed at a partition end), %0d reference beats taken during a drop",
                ready_low_total, long_holds, aimed_holds, ref_beats_in_hold);
       $display("checks: %0d results, %0d stalled results, %0d core reset, %0d ring reset, %0d ring cycles, %0d ring frames, %0d registers, %0d job accept off",

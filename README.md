@@ -33,6 +33,7 @@ power straps). With the frozen RTL the current flow has reached global route
 | clock-pin slew at TT | at most 60 ps | 122 ps on 6 pins | open |
 | throughput, 32x32 CU, both partitions | at most 7,500 cycles | 7,186 cycles (bench `test=workload`) | met |
 | bit-exact results under back-pressure and stream gaps | every result | 12 of 12 bench runs on RTL, synthesized and final netlists | met |
+| pipeline frozen after a hold request | within two cycles | gates closed and registers unchanged in 12 of 12 RTL bench runs (`scripts/freeze_check.sh`), not checked on netlists | met |
 | placed cells | about 48,000 (estimate), ceiling 96,000 | 93,156 placed, 88,409 synthesized | over the estimate |
 | outline | about 2:1, 53% starting utilization | die 255.42 x 131.76 um (33,654 um2) | met |
 | pin edges, SRAM placement and orientation | the specification's floorplan | as specified (`check-floorplan`) | met |
@@ -73,9 +74,11 @@ The test command, which `.ci/run` calls:
 
 It runs, through `scripts/ci.sh`: the lock comparison; the design, the
 testbench, coverage and mutants through `signoff`; the reference model's
-checks; the four-state reset simulation and its self-test; and the flow
-through global placement with the placement gate, the floorplan check, their
-self-tests and the early sign-off. It ends with a line `N passed, N failed`.
+checks; the testbench's freeze check on RTL; the four-state reset simulation
+and its self-test; and the flow through global placement with the placement
+gate, the floorplan check, their self-tests and the early sign-off. It ends
+with a line `N passed, N failed`. The freeze check's own fault
+(`late_lane_hold`) is planted by the whole `signoff` run.
 
 `make signoff` rebuilds the block from synthesis to GDS, including the ECO
 round, writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF,
@@ -98,7 +101,7 @@ made at run time under `build/`.
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench, unit testbenches, simulation models of the SRAM and the clock gate, the scan and four-state benches |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/cases/` | generated case sets and the hand-worked results |
+| `tests/cases/` | generated case sets, the hand-worked results and the patch of the sign-off fault |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own (`flow.sdc`) |
 | `flow/` | the Tcl flow library, and the block's setup, floorplan, clock, power grid and ECO files |
 | `scripts/` | landing checks and the project's own sign-off scripts |
