@@ -131,6 +131,10 @@ puts [format "clock: clk reaches %d flops, %d clock gates and %d SRAMs, ring_clk
 puts [format "clock: insertion delay mean %.1f ps, max %.1f ps at %s" [mean $latencies] $worst_ps $worst_name]
 puts [format "clock: latest flop %.1f ps, clock gate %.1f ps, SRAM %.1f ps" \
         [dict get $kind_worst flop] [dict get $kind_worst gate] [dict get $kind_worst sram]]
+set flop_late [lsort -real [lmap {name sink} $sinks {expr {[lindex $sink 0] eq "flop" ? [lindex $sink 2] : [continue]}}]]
+set last [expr {[llength $flop_late] - 1}]
+puts [format "clock: flop arrivals min %.1f, median %.1f, p95 %.1f, max %.1f ps" [lindex $flop_late 0] \
+        [lindex $flop_late [expr {$last / 2}]] [lindex $flop_late [expr {int(0.95 * $last)}]] [lindex $flop_late end]]
 set verdict [expr {$worst_ps <= $insertion_cap_ps ? "PASS" : "FAIL"}]
 puts [format "clock: insertion delay %.1f ps, cap %s ps: %s" $worst_ps $insertion_cap_ps $verdict]
 if {$verdict ne "PASS"} { incr failures }

@@ -26,8 +26,7 @@ proc is_register {inst} {
   return [expr {[string match SDFH* $master] || [string match DFF* $master]}]
 }
 
-# Nets of a tree that reach register clock pins, from the root net down through the tree's buffers.
-# Leaves that feed clock gates belong to the gates' own early branch and are passed over.
+# Nets of a tree that reach register clock pins, from the root net down through the tree's buffers
 proc leaf_nets {root} {
   set leaves {}
   set pending [list $root]
@@ -61,9 +60,10 @@ proc net_driver_location {net} {
 }
 
 # Each SRAM gets a clock buffer of its own beside its clock pin, fed from the same branch as the register leaf
-# buffer nearest the pin, so the SRAM is clocked at leaf depth without loading that leaf's net
-proc attach_sram_clocks {detached} {
+# nearest the pin, so the SRAM is clocked at leaf depth without loading that leaf's net
+proc attach_sram_clocks {detached buffer_master} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
   set index 0
   dict for {name root_name} $detached {
     set inst [$block findInst $name]
@@ -86,7 +86,7 @@ proc attach_sram_clocks {detached} {
       utl::error FLW 30 "no leaf of $root_name found for $name"
     }
     set branch [[$best findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+    set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $branch
@@ -135,55 +135,253 @@ proc apply_clock_ndr {} {
   return $changed
 }
 
-# CLOCK GATE CLONES
-# A lane's data gate clocks about 1,500 registers spread along the lane's band, which takes a deep tree below
-# one gate. Gates with more registers than the limit are cloned, each clone taking the registers of one
-# stretch of the band from west to east and sitting at their centre, so that each tree below a gate is local.
-proc clone_clock_gates {limit} {
+# LEAF LEVEL
+# Sinks split into compact groups of at most limit registers and at most span um across, by cutting the longer
+# side of their bounding box, each part sized in proportion to the groups it will hold
+proc split_sinks {sinks limit span} {
+  set count [llength $sinks]
+  set xs [lmap sink $sinks {lindex $sink 0}]
+  set ys [lmap sink $sinks {lindex $sink 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$count <= $limit && max($width, $height) <= $span * $dbu} { return [list $sinks] }
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut [expr {max(1, ($parts / 2) * $count / $parts)}]
+  return [concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $limit $span] \
+            [split_sinks [lrange $sinks $cut end] $limit $span]]
+}
+
+proc group_center {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $group {
+    incr sum_x [lindex $sink 0]
+    incr sum_y [lindex $sink 1]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    lassign [$term getAvgXY] found x y
+    lappend sinks [list $x $y $term]
+  }
+  return $sinks
+}
+
+proc move_sinks {group net} {
+  foreach sink $group {
+    set term [lindex $sink 2]
+    $term disconnect
+    $term connect $net
+  }
+}
+
+# Port registers are grouped apart from the rest, so that their leaves can be balanced on their own
+proc port_groups {sinks limit span ports} {
+  set port_sinks {}
+  set other_sinks {}
+  foreach sink $sinks {
+    if {[dict exists $ports [[[lindex $sink 2] getInst] getName]]} {
+      lappend port_sinks $sink
+    } else {
+      lappend other_sinks $sink
+    }
+  }
+  set groups {}
+  foreach part [list $port_sinks $other_sinks] {
+    if {[llength $part]} { lappend groups {*}[split_sinks $part $limit $span] }
+  }
+  return $groups
+}
+
+# The leaf cell is sized by its group: masters lists the sizes from the smallest group to a full one, so that a
+# leaf with few registers is about as slow as a full one
+proc leaf_master {masters count limit} {
+  set index [expr {min([llength $masters] - 1, ($count - 1) * [llength $masters] / $limit)}]
+  return [[ord::get_db] findMaster [lindex $masters $index]]
+}
+
+# Every register of the core clock is driven by a leaf cell at the centre of its group: a clone of its clock gate,
+# or a buffer where it is ungated. The gated and ungated registers then sit at the same depth below the tree,
+# and each gate clone is clocked only one cell ahead of its registers.
+proc build_leaf_level {clock limit span gate_masters buffer_masters ports} {
   set block [ord::get_db_block]
+  set clones 0
   foreach gate [$block getInsts] {
     if {![string match ICG* [[$gate getMaster] getName]]} continue
     set output [[$gate findITerm GCLK] getNet]
-    set sinks {}
-    foreach term [$output getITerms] {
-      if {[$term isInputSignal]} {
-        lassign [[$term getInst] getLocation] x y
-        lappend sinks [list $x $y $term]
-      }
-    }
-    set count [llength $sinks]
-    set parts [expr {($count + $limit - 1) / $limit}]
-    if {$parts < 2} continue
-    set sinks [lsort -integer -index 0 $sinks]
-    for {set part 0} {$part < $parts} {incr part} {
-      set group [lrange $sinks [expr {$part * $count / $parts}] [expr {($part + 1) * $count / $parts - 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        incr sum_x [lindex $sink 0]
-        incr sum_y [lindex $sink 1]
-      }
-      set center_x [expr {$sum_x / [llength $group]}]
-      set center_y [expr {$sum_y / [llength $group]}]
-      if {$part == 0} {
-        $gate setLocation $center_x $center_y
+    set index 0
+    foreach group [port_groups [net_sinks $output] $limit $span $ports] {
+      set master [leaf_master $gate_masters [llength $group] $limit]
+      lassign [group_center $group] x y
+      if {$index == 0} {
+        $gate swapMaster $master
+        $gate setLocation $x $y
+        incr index
         continue
       }
-      set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part$part]
+      set clone [odb::dbInst_create $block $master [$gate getName]_leaf$index]
       foreach pin {CLK ENA SE} {
         [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
-      set net [odb::dbNet_create $block [$output getName]_part$part]
+      set net [odb::dbNet_create $block [$output getName]_leaf$index]
       $net setSigType CLOCK
       [$clone findITerm GCLK] connect $net
-      foreach sink $group {
-        set term [lindex $sink 2]
-        $term disconnect
-        $term connect $net
-      }
-      $clone setLocation $center_x $center_y
+      move_sinks $group $net
+      $clone setLocation $x $y
       $clone setPlacementStatus PLACED
+      incr index
+      incr clones
     }
-    puts "clock: [$gate getName] split into $parts gates of about [expr {$count / $parts}] registers"
   }
+
+  set root [[$block findBTerm $clock] getNet]
+  set registers {}
+  foreach sink [net_sinks $root] {
+    if {[is_register [[lindex $sink 2] getInst]]} { lappend registers $sink }
+  }
+  set buffers 0
+  foreach group [port_groups $registers $limit $span $ports] {
+    lassign [group_center $group] x y
+    set buffer [odb::dbInst_create $block [leaf_master $buffer_masters [llength $group] $limit] clkleaf_$buffers]
+    set net [odb::dbNet_create $block clkleaf_net_$buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    move_sinks $group $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffers
+  }
+  puts "clock: leaf level of $clones gate clones and $buffers buffers, at most $limit registers each"
+}
+
+# PORT REGISTERS
+# Registers that capture from a stream input or launch to a stream output. The ports are not retimed, so these
+# registers must be clocked at the mean arrival from which the port budgets count.
+proc port_registers {} {
+  set inputs [get_ports {job_valid job_data[*] res_ready org_valid org_data[*] ref_valid ref_data[*]}]
+  set outputs [get_ports {job_ready res_valid res_data[*] org_ready ref_ready}]
+  set cells [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+               [get_fanin -to $outputs -startpoints_only -flat -only_cells]]
+  set registers {}
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || ![is_register $inst]} continue
+    dict set registers [$inst getName] [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  }
+  puts "clock: [dict size $registers] port registers"
+  return $registers
+}
+
+# Arrival of the core clock at a pin at the slow corner, midway between early and late, in ps
+proc slow_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {max min} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      # The corner is ss with both corners loaded, default with the slow one alone
+      if {[regexp {^\S+ (ss|default) \S+ clk \^ \(clock prop\)} [$path tag]]} { lappend times [expr {[$path arrival] * 1e12}] }
+    }
+    $paths finish
+  }
+  if {[llength $times] != 2} { return "" }
+  return [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
+}
+
+proc flop_mean_arrival {} {
+  global flow
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] eq $flow(macro_master)} continue
+    set time [slow_arrival $pin]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Offset of a leaf's port registers from the flop mean, in ps
+proc leaf_offset {pins mean} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [slow_arrival $pin]}] }
+  return [expr {$sum / [llength $pins] - $mean}]
+}
+
+# A leaf whose port registers come early by more than the threshold gets a buffer ahead of it. Each leaf that clocks
+# port registers then takes the size, from its family's list, that brings their mean arrival nearest the flop mean.
+# The tree builder balances only coarsely, and a buffer leaf is about 35 ps faster than a gate clone leaf.
+proc delay_leaf {leaf master index} {
+  set block [ord::get_db_block]
+  set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
+  set term [$leaf findITerm $input]
+  set net [$term getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkdelay_$index]
+  set delayed [odb::dbNet_create $block clkdelay_net_$index]
+  $delayed setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $delayed
+  $term disconnect
+  $term connect $delayed
+  lassign [$leaf getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+proc balance_port_leaves {ports gate_masters buffer_masters delay_master threshold} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set mean [flop_mean_arrival]
+  set leaves {}
+  dict for {name pin} $ports {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { dict lappend leaves [[$term getInst] getName] $pin }
+    }
+  }
+  set delayed 0
+  dict for {name pins} $leaves {
+    if {[leaf_offset $pins $mean] < -$threshold} {
+      delay_leaf [$block findInst $name] $delay_master $delayed
+      incr delayed
+    }
+  }
+  estimate_parasitics -placement
+  set moved 0
+  dict for {name pins} $leaves {
+    set leaf [$block findInst $name]
+    set masters [expr {[string match ICG* [[$leaf getMaster] getName]] ? $gate_masters : $buffer_masters}]
+    set best_master [$leaf getMaster]
+    set best_offset [leaf_offset $pins $mean]
+    set start_offset $best_offset
+    foreach candidate $masters {
+      set master [[ord::get_db] findMaster $candidate]
+      if {$master eq [$leaf getMaster]} continue
+      set previous [$leaf getMaster]
+      $leaf swapMaster $master
+      set offset [leaf_offset $pins $mean]
+      if {abs($offset) < abs($best_offset)} {
+        set best_offset $offset
+        set best_master $master
+      }
+      $leaf swapMaster $previous
+    }
+    if {$best_master ne [$leaf getMaster]} {
+      $leaf swapMaster $best_master
+      incr moved
+    }
+    puts [format "clock: port leaf %s %s, %+.1f ps to %+.1f ps" $name [$best_master getName] $start_offset $best_offset]
+  }
+  puts [format "clock: %d port leaves, %d delayed, %d resized, flop mean %.1f ps" [dict size $leaves] $delayed $moved $mean]
 }

@@ -30,9 +30,6 @@ proc eco_edits {} {
     if {$net ne "NULL"} { lappend chain_nets $net }
   }
 
-  # Long clock nets get buffers, so every clock pin meets the 60 ps slew limit at TT. The resizer's own
-  # length limit (173 um here) left a 125 um tree net with 290 ps of slew.
-  repair_clock_nets -max_wire_length $flow(eco_clock_wire_um)
   repair_design
   repair_timing -setup -setup_margin $flow(setup_margin_ps) -skip_last_gasp
   repair_timing -hold -hold_margin $flow(hold_margin_ps)

@@ -44,12 +44,21 @@ set flow(scan_chains_core) 8
 set flow(scan_chains_ring) 1
 
 # CLOCK TREE
+# Leaf cells (gate clones and buffers) drive at most 24 registers within 20 um; the tree is built above them
+set flow(clock_leaf_limit) 24
+set flow(clock_leaf_span) 20
+set flow(clock_leaf_gates) {ICGx4_ASAP7_75t_L}
+set flow(clock_leaf_buffers) {BUFx6f_ASAP7_75t_L}
+set flow(clock_balance_gates) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set flow(clock_balance_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set flow(clock_sram_buffer) BUFx6f_ASAP7_75t_L
+set flow(clock_delay_buffer) BUFx4f_ASAP7_75t_L
+set flow(clock_delay_threshold_ps) 12
 set flow(cts_buffers) {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set flow(cts_root_buffer) BUFx24_ASAP7_75t_L
 set flow(cts_wire_layer) M5
 set flow(cts_cluster_size) 16
 set flow(cts_cluster_diameter) 25
-set flow(clock_gate_limit) 400
 set flow(clock_ndr_layers) {M5 M6 M7}
 # Double width is left off: the kit forbids widths of an even multiple of the minimum on M4 to M7 (M6.W.3)
 set flow(clock_ndr_wide) {}
@@ -61,5 +70,3 @@ set flow(clock_layers) M4-M7
 set flow(layer_adjust) {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set flow(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
-# ECO
-set flow(eco_clock_wire_um) 60
