@@ -23,7 +23,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: all synth floorplan place cts grt route final gds views eco signoff early ci-place \
+.PHONY: all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff early ci-place \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco clean FORCE
 all: gds
 
@@ -99,13 +99,57 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
 gds: $(BUILD_DIR)/6_final.gds
 
 # HAND-OFF VIEWS
-$(STAMPS)/views: $(BUILD_DIR)/6_eco.odb FORCE
-	$(call stamp,views,$< $(COMMON_TCL) flow/views.tcl $(CONSTRAINTS),COMMON)
+# Each corner's model in a session of its own, then the constraints of each mode; the LEF and
+# Liberty files are committed under views/ and sign-off compares them with these
+VIEWS_DB := $(BUILD_DIR)/6_eco.odb
+$(STAMPS)/views: $(VIEWS_DB) FORCE
+	$(call stamp,views,$< $(COMMON_TCL) flow/views.tcl flow/views_sdc.tcl $(CONSTRAINTS),COMMON)
 $(BUILD_DIR)/views/.done: $(STAMPS)/views
-	$(call run,views_SS,env VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
-	$(call run,views_FF,env VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+	$(call run,views_SS,env VIEW_CORNER=SS VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
+	$(call run,views_FF,env VIEW_CORNER=FF VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
+	$(call run,views_func,env VIEW_MODE=func VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views_sdc.tcl)
+	$(call run,views_shift,env VIEW_MODE=shift VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views_sdc.tcl)
 	@touch $@
 views: $(BUILD_DIR)/views/.done $(BUILD_DIR)/6_eco.gds
+
+# Copies the built LEF and Liberty into views/ for a commit
+views-commit: $(BUILD_DIR)/views/.done
+	cp $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib views/
+
+# THE VIEWS AT AN INTEGRATING LEVEL
+# The block's own port timing at each corner, two sessions side by side at two threads each, then a
+# small top that reads only the abstract and one corner's model under the specification's budgets
+VIEWS_TOP := $(BUILD_DIR)/views_top
+VIEWS_TOP_ENV = env VIEWS_LEF=$(BUILD_DIR)/views/$(DESIGN).lef VIEWS_WORK=$(VIEWS_TOP) THREADS=1
+views-top: $(BUILD_DIR)/views/.done
+	@mkdir -p $(VIEWS_TOP)
+	@for corner in SS FF; do \
+	  env VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(BUILD_DIR)/views/$(DESIGN)_$$corner.spef \
+	    VIEWS_BLOCK_OUT=$(VIEWS_TOP)/block_$$corner.tsv THREADS=2 \
+	    openroad -no_init -threads 2 -exit scripts/views_block.tcl > $(VIEWS_TOP)/block_$$corner.log 2>&1 & \
+	done; wait
+	@status=0; for corner in SS FF; do \
+	  log=$(VIEWS_TOP)/block_$$corner.log; grep '^VIEWS BLOCK' $$log || { tail -5 $$log; status=1; }; \
+	  grep -q '^VIEWS BLOCK PASS' $$log || status=1; \
+	done; [ $$status -eq 0 ]
+	@status=0; for corner in SS FF; do \
+	  log=$(VIEWS_TOP)/top_$$corner.log; \
+	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$$corner VIEWS_LIB=$(BUILD_DIR)/views/$(DESIGN)_$$corner.lib \
+	    VIEWS_BLOCK=$(VIEWS_TOP)/block_$$corner.tsv openroad -no_init -threads 1 -exit scripts/views_top.tcl > $$log 2>&1 || status=1; \
+	  grep '^views:\|^VIEWS TOP' $$log || tail -5 $$log; \
+	  grep -q '^VIEWS TOP PASS' $$log || status=1; \
+	done; [ $$status -eq 0 ]
+
+# A missing model and a model without one of the block's ports must both fail
+views-top-selftest: views-top
+	@sed '/^    pin("res_valid") {/,/^    }/d' $(BUILD_DIR)/views/$(DESIGN)_SS.lib > $(VIEWS_TOP)/spoiled_SS.lib
+	@passed=0; failed=0; for spoil in $(VIEWS_TOP)/missing_SS.lib $(VIEWS_TOP)/spoiled_SS.lib; do \
+	  log=$(VIEWS_TOP)/selftest_$$(basename $$spoil .lib).log; \
+	  $(VIEWS_TOP_ENV) VIEWS_CORNER=SS VIEWS_LIB=$$spoil VIEWS_BLOCK=$(VIEWS_TOP)/block_SS.tsv \
+	    openroad -no_init -threads 1 -exit scripts/views_top.tcl > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^VIEWS TOP FAIL' $$log; then echo "caught $$(basename $$spoil): $$(grep -m1 '^VIEWS TOP FAIL' $$log)"; passed=$$((passed + 1)); \
+	  else echo "MISSED $$(basename $$spoil)"; failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ECO
 # A round of repair on the final database, written as 6_eco.odb beside it; sign-off and the views use it
@@ -165,11 +209,16 @@ ci-place: check-placed check-placed-selftest check-floorplan check-floorplan-sel
 ci:
 	scripts/ci.sh
 
-# The whole block, sign-off, then the project's own checks of what sign-off does not measure
+# The whole block, sign-off, then the project's own checks of what sign-off does not measure. The own checks
+# run whatever sign-off's verdict, and the target fails if either fails.
 signoff: gds-eco views
-	signoff run $(SIGNOFF) -D layout=6_eco
-	$(MAKE) check-floorplan
-	$(MAKE) -f scripts/checks.mk check-own
+	@status=0; \
+	signoff run $(SIGNOFF) -j $(THREADS) -D layout=6_eco --record || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) -f scripts/checks.mk check-own || status=1; \
+	scripts/xcheck.sh || status=1; \
+	scripts/freeze_check.sh || status=1; \
+	exit $$status
 
 images: $(BUILD_DIR)/3_place.odb
 	@mkdir -p runs/img
