@@ -21,7 +21,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-balance_port_leaves $ports $flow(clock_balance_gates) $flow(clock_balance_buffers) $flow(clock_delay_buffer) $flow(clock_delay_threshold_ps)
+balance_port_leaves $ports $flow(clock_balance_gates) $flow(clock_balance_buffers) $flow(clock_delay_buffer) \
+  $flow(clock_delay_threshold_ps) $flow(clock_leaf_slew_ps)
 detailed_placement
 
 # CONSTRAINTS AFTER THE TREE

@@ -320,7 +320,8 @@ proc leaf_offset {pins mean} {
 }
 
 # A leaf whose port registers come early by more than the threshold gets a buffer ahead of it. Each leaf that clocks
-# port registers then takes the size, from its family's list, that brings their mean arrival nearest the flop mean.
+# port registers then takes the size, from its family's list, that brings their mean arrival nearest the flop mean
+# without a slew above the limit at the slow corner.
 # The tree builder balances only coarsely, and a buffer leaf is about 35 ps faster than a gate clone leaf.
 proc delay_leaf {leaf master index} {
   set block [ord::get_db_block]
@@ -339,7 +340,14 @@ proc delay_leaf {leaf master index} {
   $buffer setPlacementStatus PLACED
 }
 
-proc balance_port_leaves {ports gate_masters buffer_masters delay_master threshold} {
+# Worst slew at a leaf's registers, in ps, at the slow corner
+proc leaf_slew {pins} {
+  set worst 0.0
+  foreach pin $pins { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  return $worst
+}
+
+proc balance_port_leaves {ports gate_masters buffer_masters delay_master threshold slew_limit} {
   set block [ord::get_db_block]
   sta::worst_slack_cmd max
   set mean [flop_mean_arrival]
@@ -371,7 +379,7 @@ proc balance_port_leaves {ports gate_masters buffer_masters delay_master thresho
       set previous [$leaf getMaster]
       $leaf swapMaster $master
       set offset [leaf_offset $pins $mean]
-      if {abs($offset) < abs($best_offset)} {
+      if {abs($offset) < abs($best_offset) && [leaf_slew $pins] <= $slew_limit} {
         set best_offset $offset
         set best_master $master
       }

@@ -54,6 +54,8 @@ set flow(clock_balance_buffers) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP
 set flow(clock_sram_buffer) BUFx6f_ASAP7_75t_L
 set flow(clock_delay_buffer) BUFx4f_ASAP7_75t_L
 set flow(clock_delay_threshold_ps) 12
+# At SS, so that every clock pin stays well inside 60 ps at TT
+set flow(clock_leaf_slew_ps) 60
 set flow(cts_buffers) {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set flow(cts_root_buffer) BUFx24_ASAP7_75t_L
 set flow(cts_wire_layer) M5
