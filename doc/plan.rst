@@ -417,14 +417,38 @@ Scan
 
 There are nine chains: eight in the ``clk`` domain and one in the ``ring_clk``
 domain, chain i from ``scan_in[i]`` to ``scan_out[i]``, each ordered by
-placement. ``scan_mode`` bypasses both reset synchronizers and forces the
-gates' test inputs from ``scan_en``. The reset synchronizer flops have
-asynchronous resets and stay out of the chains. So do the three ready
-registers of the input streams, which the synchronized reset clears
-asynchronously so that a ready is low from the moment a core reset is
-asserted. ASAP7 scan flops have only
-QN, so each chain inverts between stages. The RTL declares the scan ports with
-``scan_out`` tied low, and the flow stitches the chains.
+placement. Chains 0 to 7 hold 1,123 or 1,124 flops each (8,986 in all) and
+chain 8 the ring's 131, as the floorplan stage's scan report lists them.
+``scan_mode`` bypasses both reset synchronizers and forces the gates' test
+inputs from ``scan_en``. ASAP7 scan flops have only QN, so each
+chain inverts between stages.
+
+Seven flops have an asynchronous clear and stay out of the chains, because
+no ASAP7 scan flop has one and the flow builds no mux-D scan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - flops
+     - reason
+   * - ``u_core_rst.stage1``, ``u_core_rst.stage2``
+     - Reset synchronizer of ``rst_n``. Stage 1 has its D tied high, and in
+       scan mode ``scan_mode`` hands the pin to the logic instead of stage 2,
+       so their output is never observed in test. A scan mux ahead of stage 1
+       would also put logic on the synchronizer's first stage.
+   * - ``u_ring_rst.stage1``, ``u_ring_rst.stage2``
+     - The same for ``ring_rst_n``.
+   * - ``u_ports.job_ready_q``, ``u_ports.org_ready_q``, ``u_ports.ref_ready_q``
+     - Each drives its ready port directly and is cleared asynchronously, so
+       that no stream accepts a beat from the moment a core reset asserts. A
+       scan flop with a synchronous clear would leave the ready high for up to
+       two cycles after ``rst_n`` falls. A mux-D scan version of these flops
+       would keep the clear. It is not built, and their D-side logic is not
+       tested by scan.
+
+The RTL declares the scan ports with ``scan_out`` tied low, and the flow
+stitches the chains.
 
 Throughput
 ----------
@@ -514,10 +538,10 @@ Clocking and physical plan
   SRAM has only a typical view, so its arcs carry a 10% derate and figures
   that rest on them are estimates.
 * One clock tree from the south pin, at most 350 ps of insertion delay at SS
-  including the SRAM clock pins. We plan 300 ps. SRAM clock pins are taken off
-  the macro tree and joined to the register tree after it is built. The SRAM
-  inputs' 50 ps hold is met first by clock arrival and then by delay cells.
-  Registers on port paths are balanced within 30 ps of the mean arrival.
+  including the SRAM clock pins. We plan 300 ps (see Clock structure). The
+  SRAM inputs' 50 ps hold is met first by clock arrival and then by delay
+  cells. Registers on port paths are balanced within 30 ps of the mean
+  arrival.
 * Power: M1 and M2 follow-pins, M5 and M6 straps over the logic, M5 straps
   over the SRAMs' M4 supply pins, M7 to M9 straps, with the block's supply pins
   on M8 and M9. The static drop must stay within 3% per rail with each SRAM at
@@ -526,3 +550,78 @@ Clocking and physical plan
 * Signals route on M1 to M7. M8 and M9 carry power only.
 * Vt: LVT for flops and the tree, SLVT only where repair needs it, at most 28%
   of cells.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+``clk`` reaches about 9,000 flops, eight SRAMs and the RTL's 20 clock gates.
+About 7,700 of the flops are behind a gate, and one lane's data gate alone
+clocks 1,438 registers spread over half the block. A tree built below each
+gate needs four or five levels under the gate, and the tree builder then pads
+every ungated flop to the same depth. That gave 405 to 441 ps.
+
+The tree is therefore built in two parts:
+
+* Leaf level. Every flop is driven by a leaf cell placed at the centre of its
+  group, at most 24 flops within 20 um. A gated flop's leaf is a clone of its
+  RTL gate (ICGx4), with the gate's enable and test enable. An ungated flop's
+  leaf is a BUFx6f. The gate takes the place of the last buffer level, so
+  gated and ungated flops sit at the same depth. A clone is clocked only one
+  cell ahead of its flops, so its enable has nearly the whole cycle.
+* Tree. The tree builder builds only the root nets (``clk`` and
+  ``ring_clk``): a BUFx24 root, three H-tree levels and a cluster level of
+  BUFx16f (at most 16 leaf cells within 25 um). Nothing is built below a leaf
+  cell.
+* SRAMs. Their clock pins are taken off before the tree. Each then gets a
+  BUFx6f beside its pin, fed from the net that feeds the cluster buffer of the
+  nearest ungated register leaf. The SRAM is then clocked one level (about
+  50 ps at SS) ahead of the flops that write it, which meets most of its
+  50 ps input hold without delay cells.
+* Port registers. The flops that capture from a stream or scan input or
+  launch to a stream or scan output are grouped apart from the rest. After the tree, a leaf
+  whose port registers arrive more than 12 ps before the mean flop arrival
+  gets a BUFx4f ahead of it. Each port leaf then takes the size (BUFx2 to
+  BUFx6f, ICGx1 to ICGx4) that brings its registers nearest the mean, as long
+  as their clock slew stays within 60 ps at SS.
+
+The budget below is the late arrival at SS of the latest flop, a port
+register and an SRAM, on the tree alone with parasitics estimated from
+placement (run record Clock structure, variant R).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15
+
+   * - segment
+     - cells
+     - ps
+   * - pin to root buffer
+     - port driver and wire
+     - 36
+   * - root
+     - BUFx24
+     - 44
+   * - trunk
+     - two BUFx16f levels
+     - 64
+   * - branch
+     - one BUFx16f level
+     - 42 to 46
+   * - cluster
+     - BUFx16f, up to 16 leaf cells
+     - 52 to 65
+   * - leaf, gated flop
+     - ICGx4 clone, 24 flops, and wire
+     - 62
+   * - leaf, SRAM
+     - BUFx6f and wire
+     - 54
+   * - total, latest flop
+     -
+     - 317
+   * - total, SRAM
+     -
+     - 297
+
+The median flop arrives at 295 ps. The ring clock has a tree of its own from
+its pin, and its registers are not part of the cap.

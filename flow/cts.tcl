@@ -34,6 +34,8 @@ report_clock_latency -include_internal_latency > $flow(reports)/4_cts_latency.rp
 report_stage 4_cts_tree
 
 # TIMING REPAIR
+# Each gate enable now reaches every clone of its gate, up to 60 across a lane, and needs a buffer tree first
+repair_design
 repair_timing -setup -setup_margin $flow(setup_margin_ps) -skip_last_gasp
 unset_dont_use $flow(hold_buffers)
 repair_timing -hold -hold_margin $flow(hold_margin_ps)

@@ -41,5 +41,8 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(out)
+# No time stamps, so the same database streams to the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print("gds: wrote %s" % out)

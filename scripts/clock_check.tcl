@@ -147,8 +147,8 @@ foreach {name sink} $sinks {
   if {$kind eq "flop"} { lappend middles [expr {($late + $early) / 2.0}] }
 }
 set flop_mean [mean $middles]
-set inputs [get_ports {job_valid job_data[*] res_ready org_valid org_data[*] ref_valid ref_data[*]}]
-set outputs [get_ports {job_ready res_valid res_data[*] org_ready ref_ready}]
+set inputs [get_ports {job_valid job_data[*] res_ready org_valid org_data[*] ref_valid ref_data[*] scan_in[*]}]
+set outputs [get_ports {job_ready res_valid res_data[*] org_ready ref_ready scan_out[*]}]
 set port_registers {}
 foreach cell [get_fanout -from $inputs -endpoints_only -flat -only_cells] {
   dict set port_registers [get_full_name $cell] capture
@@ -171,7 +171,7 @@ dict for {name role} $port_registers {
     set worst_name $name
   }
 }
-if {![llength $offsets]} { clock_fail "no register on a job, original, reference or result port path" }
+if {![llength $offsets]} { clock_fail "no register on a stream or scan port path" }
 puts [format "clock: %d port registers (%d capture, %d launch, %d both), mean flop arrival %.1f ps" \
         [llength $offsets] [dict get $counted capture] [dict get $counted launch] [dict get $counted both] $flop_mean]
 puts [format "clock: port registers from %+.1f to %+.1f ps of the mean, worst %s" \

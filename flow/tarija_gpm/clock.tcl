@@ -59,8 +59,8 @@ proc net_driver_location {net} {
   return {}
 }
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the same branch as the register leaf
-# nearest the pin, so the SRAM is clocked at leaf depth without loading that leaf's net
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed from the net that feeds the cluster buffer
+# of the ungated register leaf nearest the pin
 proc attach_sram_clocks {detached buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -85,7 +85,14 @@ proc attach_sram_clocks {detached buffer_master} {
     if {$best eq ""} {
       utl::error FLW 30 "no leaf of $root_name found for $name"
     }
+    # One level above the leaf, so the SRAM is clocked about 50 ps ahead of the flops that write it, which
+    # meets most of its 50 ps input hold without delay cells
     set branch [[$best findITerm A] getNet]
+    foreach term [$branch getITerms] {
+      if {[$term isOutputSignal] && [is_clock_buffer [$term getInst]]} {
+        set branch [[[$term getInst] findITerm A] getNet]
+      }
+    }
     set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
     set net [odb::dbNet_create $block clknet_sram_$index]
     $net setSigType CLOCK
@@ -263,11 +270,11 @@ proc build_leaf_level {clock limit span gate_masters buffer_masters ports} {
 }
 
 # PORT REGISTERS
-# Registers that capture from a stream input or launch to a stream output. The ports are not retimed, so these
-# registers must be clocked at the mean arrival from which the port budgets count.
+# Registers that capture from a stream or scan input or launch to a stream or scan output. The ports are not
+# retimed, so these registers must be clocked at the mean arrival from which the port budgets count.
 proc port_registers {} {
-  set inputs [get_ports {job_valid job_data[*] res_ready org_valid org_data[*] ref_valid ref_data[*]}]
-  set outputs [get_ports {job_ready res_valid res_data[*] org_ready ref_ready}]
+  set inputs [get_ports {job_valid job_data[*] res_ready org_valid org_data[*] ref_valid ref_data[*] scan_in[*]}]
+  set outputs [get_ports {job_ready res_valid res_data[*] org_ready ref_ready scan_out[*]}]
   set cells [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
                [get_fanin -to $outputs -startpoints_only -flat -only_cells]]
   set registers {}
@@ -322,7 +329,8 @@ proc leaf_offset {pins mean} {
 # A leaf whose port registers come early by more than the threshold gets a buffer ahead of it. Each leaf that clocks
 # port registers then takes the size, from its family's list, that brings their mean arrival nearest the flop mean
 # without a slew above the limit at the slow corner.
-# The tree builder balances only coarsely, and a buffer leaf is about 35 ps faster than a gate clone leaf.
+# The tree builder balances only coarsely, and a lightly loaded buffer leaf is up to 35 ps faster than a full
+# gate clone leaf.
 proc delay_leaf {leaf master index} {
   set block [ord::get_db_block]
   set input [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]
