@@ -23,7 +23,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: all synth floorplan place cts grt route final gds views eco signoff early ci-place \
+.PHONY: all synth floorplan place cts grt route final gds views views-commit eco signoff early ci-place \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco clean FORCE
 all: gds
 
@@ -99,13 +99,23 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
 gds: $(BUILD_DIR)/6_final.gds
 
 # HAND-OFF VIEWS
-$(STAMPS)/views: $(BUILD_DIR)/6_eco.odb FORCE
-	$(call stamp,views,$< $(COMMON_TCL) flow/views.tcl $(CONSTRAINTS),COMMON)
+# Each corner's model in a session of its own, then the constraints of each mode; the LEF and
+# Liberty files are committed under views/ and sign-off compares them with these
+VIEWS_DB := $(BUILD_DIR)/6_eco.odb
+$(STAMPS)/views: $(VIEWS_DB) FORCE
+	$(call stamp,views,$< $(COMMON_TCL) flow/views.tcl flow/views_sdc.tcl $(CONSTRAINTS),COMMON)
 $(BUILD_DIR)/views/.done: $(STAMPS)/views
-	$(call run,views_SS,env VIEW_CORNER=SS $(OPENROAD) flow/views.tcl)
-	$(call run,views_FF,env VIEW_CORNER=FF $(OPENROAD) flow/views.tcl)
+	$(call run,views_SS,env VIEW_CORNER=SS VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
+	$(call run,views_FF,env VIEW_CORNER=FF VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
+	$(call run,views_func,env VIEW_MODE=func VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views_sdc.tcl)
+	$(call run,views_shift,env VIEW_MODE=shift VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views_sdc.tcl)
 	@touch $@
 views: $(BUILD_DIR)/views/.done $(BUILD_DIR)/6_eco.gds
+
+# Copies the built LEF and Liberty into views/ for a commit
+views-commit: $(BUILD_DIR)/views/.done
+	mkdir -p views
+	cp $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib views/
 
 # ECO
 # A round of repair on the final database, written as 6_eco.odb beside it; sign-off and the views use it

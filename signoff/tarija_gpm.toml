@@ -22,6 +22,20 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# HAND-OFF VIEWS
+# make views writes them from the routed block, and make views-commit copies them here
+[[rebuilt]]
+committed = "views/tarija_gpm.lef"
+built = "build/tarija_gpm/views/tarija_gpm.lef"
+
+[[rebuilt]]
+committed = "views/tarija_gpm_SS.lib"
+built = "build/tarija_gpm/views/tarija_gpm_SS.lib"
+
+[[rebuilt]]
+committed = "views/tarija_gpm_FF.lib"
+built = "build/tarija_gpm/views/tarija_gpm_FF.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
