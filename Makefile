@@ -23,7 +23,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: all synth floorplan place cts grt route final gds views views-commit eco signoff early ci-place \
+.PHONY: all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff early ci-place \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco clean FORCE
 all: gds
 
@@ -116,6 +116,41 @@ views: $(BUILD_DIR)/views/.done $(BUILD_DIR)/6_eco.gds
 views-commit: $(BUILD_DIR)/views/.done
 	mkdir -p views
 	cp $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib views/
+
+# THE VIEWS AT AN INTEGRATING LEVEL
+# The block's own port timing at each corner, two sessions side by side at two threads each, then a
+# small top that reads only the abstract and one corner's model under the specification's budgets
+VIEWS_TOP := $(BUILD_DIR)/views_top
+VIEWS_TOP_ENV = env VIEWS_LEF=$(BUILD_DIR)/views/$(DESIGN).lef VIEWS_WORK=$(VIEWS_TOP) THREADS=1
+views-top: $(BUILD_DIR)/views/.done
+	@mkdir -p $(VIEWS_TOP)
+	@for corner in SS FF; do \
+	  env VIEWS_CORNER=$$corner VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(BUILD_DIR)/views/$(DESIGN)_$$corner.spef \
+	    VIEWS_BLOCK_OUT=$(VIEWS_TOP)/block_$$corner.tsv THREADS=2 \
+	    openroad -no_init -threads 2 -exit scripts/views_block.tcl > $(VIEWS_TOP)/block_$$corner.log 2>&1 & \
+	done; wait
+	@status=0; for corner in SS FF; do \
+	  log=$(VIEWS_TOP)/block_$$corner.log; grep '^VIEWS BLOCK' $$log || { tail -5 $$log; status=1; }; \
+	  grep -q '^VIEWS BLOCK PASS' $$log || status=1; \
+	done; [ $$status -eq 0 ]
+	@status=0; for corner in SS FF; do \
+	  log=$(VIEWS_TOP)/top_$$corner.log; \
+	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$$corner VIEWS_LIB=$(BUILD_DIR)/views/$(DESIGN)_$$corner.lib \
+	    VIEWS_BLOCK=$(VIEWS_TOP)/block_$$corner.tsv openroad -no_init -threads 1 -exit scripts/views_top.tcl > $$log 2>&1 || status=1; \
+	  grep '^views:\|^VIEWS TOP' $$log || tail -5 $$log; \
+	  grep -q '^VIEWS TOP PASS' $$log || status=1; \
+	done; [ $$status -eq 0 ]
+
+# A missing model and a model without one of the block's ports must both fail
+views-top-selftest: views-top
+	@sed '/^    pin("res_valid") {/,/^    }/d' $(BUILD_DIR)/views/$(DESIGN)_SS.lib > $(VIEWS_TOP)/spoiled_SS.lib
+	@passed=0; failed=0; for spoil in $(VIEWS_TOP)/missing_SS.lib $(VIEWS_TOP)/spoiled_SS.lib; do \
+	  log=$(VIEWS_TOP)/selftest_$$(basename $$spoil .lib).log; \
+	  $(VIEWS_TOP_ENV) VIEWS_CORNER=SS VIEWS_LIB=$$spoil VIEWS_BLOCK=$(VIEWS_TOP)/block_SS.tsv \
+	    openroad -no_init -threads 1 -exit scripts/views_top.tcl > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^VIEWS TOP FAIL' $$log; then echo "caught $$(basename $$spoil): $$(grep -m1 '^VIEWS TOP FAIL' $$log)"; passed=$$((passed + 1)); \
+	  else echo "MISSED $$(basename $$spoil)"; failed=$$((failed + 1)); fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ECO
 # A round of repair on the final database, written as 6_eco.odb beside it; sign-off and the views use it
