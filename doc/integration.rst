@@ -1,0 +1,311 @@
+Tarija-GPM integration notes
+============================
+
+Tarija-GPM is a hard block of the encoder core, one flat ASAP7 macro named
+``tarija_gpm`` with its own clock tree, power grid and scan chains. The core
+sees it through four valid/ready streams on ``clk`` (842 ps), a byte-serial
+register ring on ``ring_clk`` (10 ns), two asynchronous resets and nine scan
+chains. The ports and transfer rules are specified in the Tarija-GPM
+interface document, and the function in the Tarija-GPM specification. These
+notes give what the core needs to place, power, clock, time and test the
+block.
+
+The block is not signed off. Every figure below comes from the routed block
+after its second ECO round, either from the third whole sign-off run on it
+(run record First routed block and whole sign-off run) or from the views
+built on the same database (run record Hand-off views on the routed block).
+They will change with the next routed database. Power and static drop rest
+on the typical-only SRAM model and are estimates.
+
+Hand-off views
+--------------
+
+``make views`` builds the views from the routed database into
+``build/tarija_gpm/views/``, beside the GDS that the ECO stage streams. The
+abstract and the two timing models are also committed under ``views/``, and
+sign-off checks that they equal the built ones.
+
+=================== =============================== ==========================================
+view                file                            content
+=================== =============================== ==========================================
+layout              ``../6_eco.gds``                the routed block with the cell layouts
+abstract            ``tarija_gpm.lef``              outline, signal pins on M4 and M5, supply
+                                                    pins on M8 and M9, M1 to M7 obstructed
+timing model, SS    ``tarija_gpm_SS.lib``           0.63 V, 100 C, functional mode
+timing model, FF    ``tarija_gpm_FF.lib``           0.77 V, 0 C, functional mode
+netlist             ``tarija_gpm.v``                final netlist, no fill, decap or tap cells
+parasitics          ``tarija_gpm_SS.spef``,         extracted from the routed block, one set of
+                    ``tarija_gpm_FF.spef``          rules for both corners
+constraints         ``tarija_gpm_func.sdc``,        each mode's constraints as the timer holds
+                    ``tarija_gpm_shift.sdc``        them at SS
+=================== =============================== ==========================================
+
+Each model was written at its corner in a session of its own, from the
+functional constraints without the port driver. The SRAM macros inside the
+block have only a typical Liberty view, which the block's own timing derates
+by 10%.
+
+Outline and pins
+----------------
+
+The die is 255.42 x 131.76 um, which is also the area that the models give.
+Signal pins are 0.024 um wide and reach 0.5 um into the block. Every signal
+routes on M1 to M7 inside the block, so the abstract obstructs those layers
+over the whole outline, and the core must reach the pins at the edge.
+
+================================= ====== ===== ============ ======================
+pins                              edge   layer count        position (um)
+================================= ====== ===== ============ ======================
+``ref_data[255:0]``               west   M4    256          y 3.42 to 128.36
+``ref_valid``, ``ref_ready``      west   M4    2            y 65.63, 66.11
+``org_valid``, ``org_ready``      north  M5    2            x 62.99, 63.71
+``org_data[63:0]``                north  M5    64           x 64.43 to 109.69
+``job_valid``, ``job_ready``      north  M5    2            x 122.03, 123.95
+``job_data[63:0]``                north  M5    64           x 125.87 to 247.31
+``res_valid``, ``res_ready``      east   M4    2            y 13.98, 15.56
+``res_data[63:0]``                east   M4    64           y 17.15 to 117.80
+``scan_en``, ``scan_mode``        south  M5    2            x 8.89, 12.35
+``scan_in[8:0]``                  south  M5    9            x 15.85 to 43.64
+``scan_out[8:0]``                 south  M5    9            x 47.10 to 74.89
+``rst_n``, ``clk``                south  M5    2            x 125.48, 126.97
+``ring_clk``, ``ring_rst_n``      south  M5    2            x 128.46, 129.95
+``ring_in_valid``                 south  M5    1            x 193.12
+``ring_in_data[7:0]``             south  M5    8            x 196.28 to 218.32
+``ring_out_valid``                south  M5    1            x 221.48
+``ring_out_data[7:0]``            south  M5    8            x 224.65 to 246.68
+================================= ====== ===== ============ ======================
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, as pins on its top two layers.
+M8 and M9 carry nothing else in the block.
+
+===== ===== ========== ============ ========= ==================================
+net   layer direction  straps       width     first and last strap, left or
+                                                  lower edge (um)
+===== ===== ========== ============ ========= ==================================
+VDD   M9    vertical   12           1.6 um    x 7.76 to 245.36, pitch 21.6
+VSS   M9    vertical   12           1.6 um    x 5.36 to 242.96, pitch 21.6
+VDD   M8    horizontal 6            1.6 um    y 7.76 to 115.76, pitch 21.6
+VSS   M8    horizontal 6            1.6 um    y 5.36 to 113.36, pitch 21.6
+===== ===== ========== ============ ========= ==================================
+
+The M9 straps run from y 2.15 to 129.61 and the M8 straps from x 2.16 to
+253.26. The block's drop was measured with the supply fed at its M9 pins, so
+the core's grid should land on the M9 straps.
+
+Static drops of the core and the block add, so the block takes a share of
+the core's budget. Its own limit is 3% of the supply on each rail, measured
+from its M9 pins with every SRAM at 3 mW or more. The first whole sign-off
+run on the routed block measured 1.53% (10.7 mV), and the third, after the
+second ECO round, 1.25% (8.8 mV), both estimates. The core must keep its own
+drop to the block's pins within its budget less the 3% that the block is
+held to.
+
+The block draws 73.0 mW at TT on the sustained workload of the testbench
+(``test=workload``, third whole sign-off run), of which the eight SRAMs take
+26.6 mW and the clock network 12.7 mW. This is an estimate.
+
+Clocks
+------
+
+``clk`` and ``ring_clk`` are asynchronous to each other, and each has its own
+tree inside the block, rooted at its pin on the south edge. The port budgets
+of the specification count from the mean arrival of ``clk`` at the block's
+registers, and the ports are not retimed. The core must therefore clock its
+own registers on these paths as late as the block's registers, which means
+the core's tree must reach the block's ``clk`` pin earlier by the latency
+below.
+
+============================================= ========= ========= =========
+``clk`` arrival after the pin, with the        SS        TT        FF
+specification's driver on the pin (ps)
+============================================= ========= ========= =========
+mean over the block's registers               316.3     240.4     198.1
+reference register, early and late            292.7,    \-        182.4,
+                                              340.0               213.8
+============================================= ========= ========= =========
+
+The means are those of the third whole sign-off run, and the early and late
+arrivals those of the views run. For ``ring_clk`` the mean is 136.1 ps at
+SS, 104.7 ps at TT and 87.4 ps at FF, with 10 ns of period to absorb any
+mismatch. The registers on port paths lie from 19.1 ps before to 65.1 ps
+after the mean at SS, against the specification's 30 ps (clock check on the
+second ECO round's database).
+
+The insertion delay is not met. The latest register is clocked 441 ps after
+the ``clk`` pin at SS, against the cap of 350 ps (clock check on the second
+ECO round's database). The models give the tree as ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs on ``clk``, 228.7 and 388.5 ps at SS and
+148.0 and 256.6 ps at FF. Those are nominal, with an ideal edge on the pin
+and without the driver, so they read lower than the figures above.
+
+Port timing
+-----------
+
+The specification budgets the functional mode as follows. Each interface has
+the driver ``BUFx4_ASAP7_75t_R`` on its inputs and 4 fF on its outputs, and
+each delay counts from the mean clock arrival above.
+
+============================ ============ ===================
+interface                    clock        input and output
+                                          delay (ps)
+============================ ============ ===================
+job and result ports         ``clk``      340
+original stream              ``clk``      380
+reference stream             ``clk``      460
+ring                         ``ring_clk`` 4,000
+============================ ============ ===================
+
+The models are optimistic on every port path. ``write_timing_model`` builds
+the arcs without the OCV derates, writes the clock pin with an ideal edge,
+and keeps one clock-to-output value per output, that of the latest path,
+which the core then uses for hold as well. With the models read at a top
+under these budgets and the specification's 5% OCV on the model's arcs, the
+worst port slacks came out as follows (views run, in ps).
+
+=============================== ========= ========= ========= =========
+check                           block     model     block     model
+                                SS        SS        FF        FF
+=============================== ========= ========= ========= =========
+reference inputs, setup         -19.4     10.4      158.9     178.2
+reference inputs, hold          48.2      77.3      1.2       17.0
+original inputs, hold           50.5      81.6      6.0       23.0
+job inputs, hold                57.6      81.3      11.9      27.2
+result outputs, setup           160.9     172.7     300.2     302.9
+ring outputs, hold              87.2      95.0      43.0      48.2
+=============================== ========= ========= ========= =========
+
+Until the models carry the block's OCV and its early paths, the core must
+either time the boundary flat, from the netlist and the SPEF of the block, or keep the following
+margins on the block's port paths when it times with the models. They are
+the largest differences between the model and the block over all ports of
+each kind on this database, rounded up.
+
+========================================== ========= =========
+margin on paths at the block's ports (ps)   SS        FF
+========================================== ========= =========
+inputs, setup                              30        20
+inputs, hold                               38        19
+outputs, setup                             17        9
+outputs, hold                              36        29
+``ring_out_valid``, hold                   113       70
+========================================== ========= =========
+
+Note that the reference inputs keep only 1.2 ps of hold slack in the block's
+own timing at FF, so the 17.0 ps that the model shows must not be spent. The
+setup miss of 19.4 ps from ``ref_valid`` at SS is an open item of the block.
+
+Streams
+-------
+
+A transfer happens on a rising ``clk`` edge with valid and ready both high,
+and a source keeps valid and data stable until then. Every ready and valid
+output of the block comes from a register. The three input streams are
+independent, and a source must not wait for a result, or for a transfer on
+another stream, before it offers the data of a job whose descriptor it has
+sent.
+
+``res_ready`` must be high whenever the receiver has room, and must not wait
+for ``res_valid``. While it is low the whole search is frozen, so a receiver
+that waits for a result hangs the block.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer on their own clock, so the logic behind each sees at least two
+cycles of reset however short the pulse, provided the clock runs. At
+power-up the core asserts both with both clocks running, releases
+``ring_rst_n`` and then ``rst_n``. ``job_ready`` rises only once the ring side
+has sent the control register to the core after the core reset, so it also
+waits for the ring to be out of reset. The testbench allows 100 ``ring_clk``
+cycles for this after power-up.
+
+============== ========================================= =========================================
+reset alone    effect                                    what keeps working
+============== ========================================= =========================================
+``rst_n``      ``job_ready``, ``org_ready``,             The ring passes frames. STATUS reads
+               ``ref_ready`` and ``res_valid`` low from  only the core-in-reset bit, and JOBS,
+               the moment it is asserted. Jobs in        HOLDS and CLAMPS read 0. A write to CTRL
+               flight, buffered beats and results not    is kept and sent to the core after the
+               yet transferred are lost. Counters and    reset.
+               the sticky error return to zero.
+``ring_rst_n`` ``ring_out_valid`` low, incoming frames   The core keeps working and its counters
+               dropped, CTRL back to its default (job    keep counting. After release the ring
+               accept on).                               sends CTRL to the core again. It gates
+                                                         only ``job_ready``, so it takes effect
+                                                         between jobs.
+============== ========================================= =========================================
+
+After a core reset the stream sources must discard every remaining beat of
+the lost jobs. The first beat that the block accepts on each stream is beat
+0 of the first new job. After a ring reset the first valid byte is byte 0 of
+a frame. The testbench resets each domain alone in mid-traffic
+(``test=core_reset``, ``test=ring_reset``).
+
+Register ring
+-------------
+
+The ring is byte-serial on ``ring_clk``. A frame is six bytes on six
+consecutive cycles with ``ring_in_valid`` high, and each byte leaves on
+``ring_out_data`` one ``ring_clk`` cycle after it arrives. A gap in the valid
+ends a frame.
+
+==== =========================================================
+byte content
+==== =========================================================
+0    [7] acknowledge, [6:0] hop count
+1    [7] write, [6:4] zero, [3:0] register address
+2-5  data, least significant byte first
+==== =========================================================
+
+The block services a frame whose hop count is zero and whose acknowledge bit
+is clear. It sets the acknowledge bit and performs the write, or puts the
+read data into bytes 2 to 5. A frame with the acknowledge bit clear and a
+nonzero count leaves with the count decremented, and an acknowledged frame
+passes unchanged. A frame cut short performs no write.
+
+====== ======= ====== ==========================================================
+name   address reset  content
+====== ======= ====== ==========================================================
+CTRL   0x0     0x1    RW, [0] job accept enable
+STATUS 0x1     0x0    RO, [0] busy, [1] core in reset, [2] weight error (sticky)
+JOBS   0x2     0x0    RO, completed jobs
+HOLDS  0x3     0x0    RO, ``clk`` cycles with the hold asserted
+CLAMPS 0x4     0x0    RO, weights above 8 that were clamped
+====== ======= ====== ==========================================================
+
+Other addresses read 0 and ignore writes. Counters are 32 bits and wrap.
+
+Scan
+----
+
+The block has nine scan chains, chain i from ``scan_in[i]`` to
+``scan_out[i]``, each ordered by placement. ``scan_mode`` is held high for
+the whole test. It hands both reset pins straight to the logic, past the
+synchronizers, and lets ``scan_en`` drive the test input of every clock gate.
+``scan_en`` is high while the chains shift. Shift runs at 100 MHz, with both
+clocks at 10 ns, and the shift constraints give each scan port 4 ns of
+external delay. In the functional mode both ``scan_en`` and ``scan_mode`` are
+low.
+
+===== ============ ======= =================
+chain clock        flops   ``scan_out``
+===== ============ ======= =================
+0-2   ``clk``      1,123   inverted
+3     ``clk``      1,124   true
+4-6   ``clk``      1,123   inverted
+7     ``clk``      1,124   true
+8     ``ring_clk`` 131     inverted
+===== ============ ======= =================
+
+The ASAP7 scan flop has only an inverted output, so a chain inverts at every
+stage, and its output polarity follows from its length and the inverters
+between stages. The lengths and polarities are those of the scan shift check
+on the second ECO round's database, which shifted patterns through all nine
+chains. Seven flops are not in any chain: the four stages of the two reset
+synchronizers and the three stream ready registers, all with asynchronous
+resets. Only the shift mode is constrained. Capture was not timed as a mode
+of its own.

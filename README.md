@@ -60,8 +60,11 @@ are estimates.
 - `make signoff` has not been run end to end from a clean checkout. The
   stages were run one by one (detailed routing 36 minutes on six threads, an
   ECO round about 20 minutes, a whole `signoff` run 12 to 20 minutes).
-- The hand-off views (LEF, Liberty) are written by `make views` but were not
-  built for this database.
+- The hand-off views were built from this database and the LEF and Liberty
+  committed under `views/` (`runs/views_first.rst`). The Liberty models are
+  optimistic on every port path, by up to 38 ps at SS and 113 ps on one
+  output's hold, so the boundary must be timed flat or with the margins in
+  `doc/integration.rst`.
 - The three stream ready registers and the four reset-synchronizer flops have
   asynchronous resets and are not in the scan chains.
 
@@ -103,5 +106,6 @@ made at run time under `build/`.
 | `flow/` | the Tcl flow library, and the block's setup, floorplan, clock, power grid and ECO files |
 | `scripts/` | landing checks and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification (`plan.rst`), interface, design review, model notes |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review, model notes |
+| `views/` | the hand-off abstract and the SS and FF timing models, written by `make views` |
 | `runs/` | the run table, run records and layout pictures |
