@@ -417,9 +417,9 @@ item                                                       cycles
 ========================================================== ======
 search, per partition: 11 rounds x 8 strips x 39 cycles,
 plus at most 5 rounds with spread 1 (8 more cycles each)   3,472
-window load, per partition: 8 words x 45 rows / 4            90
-stage drains, per partition: 2 x 16                          32
-both partitions                                           7,188
+window load, per partition: 8 words x 45 rows / 4          90
+stage drains, per partition: 2 x 16                        32
+both partitions                                            7,188
 ========================================================== ======
 
 Rounds per partition are ceil(25/LANES) + 2*ceil(8/LANES): 11 at four lanes
@@ -432,6 +432,13 @@ only four and five lanes are allowed.
 The testbench's sustained workload measures the steady interval between the
 second results of successive 32x32 jobs and prints it as
 ``FIGURE cu32_cycles N``.
+
+That run (``test=workload``) measures 7,186 cycles, two under the table
+(``bench_cu32_cycles`` of the third whole sign-off run on the routed block).
+At 1.188 GHz the block then finishes 165,300 CUs of 32x32 per second, which
+is 169.2 million luma samples per second. A 4K60 picture stream has
+3840 x 2160 x 60 = 497.7 million luma samples per second, so one block
+refines 34% of it, the third that the requirement plans for.
 
 RTL freeze
 ----------
