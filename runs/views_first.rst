@@ -48,7 +48,7 @@ the timer holds them at SS, port drivers included. The database is the one
 that the views target depends on, so the views follow the next routed block
 without a change.
 
-The four sessions took 6 minutes on four threads. A second build gave the
+The four sessions took 4 to 6 minutes on four threads. Two more builds gave the
 same bytes in all eight files. The SPEF equals sign-off's own extraction but
 for its date line, and the netlist equals sign-off's ``final.v``. The LEF
 and both Liberty files are committed under ``views/``, each with a first
