@@ -114,6 +114,7 @@ views: $(BUILD_DIR)/views/.done $(BUILD_DIR)/6_eco.gds
 
 # Copies the built LEF and Liberty into views/ for a commit
 views-commit: $(BUILD_DIR)/views/.done
+	mkdir -p views
 	cp $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib views/
 
 # THE VIEWS AT AN INTEGRATING LEVEL

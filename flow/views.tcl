@@ -39,6 +39,7 @@ set_propagated_clock [all_clocks]
 read_spef $spef
 
 # TIMING MODEL
+# write_timing_model sets the SDC's derates aside, so the model's arcs are nominal and carry no OCV
 set library $views/$flow(design)_$corner.lib
 write_timing_model -library_name $flow(design)_[string tolower $corner] $work/model_$corner.lib
 set in [open $work/model_$corner.lib]

@@ -29,6 +29,20 @@ patch = "tests/cases/faults/late_lane_hold.patch"
 command = "scripts/freeze_check.sh"
 says = "freeze: lane gate enables are 11111111"
 
+# HAND-OFF VIEWS
+# make views writes them from the routed block, and make views-commit copies them here
+[[rebuilt]]
+committed = "views/tarija_gpm.lef"
+built = "build/tarija_gpm/views/tarija_gpm.lef"
+
+[[rebuilt]]
+committed = "views/tarija_gpm_SS.lib"
+built = "build/tarija_gpm/views/tarija_gpm_SS.lib"
+
+[[rebuilt]]
+committed = "views/tarija_gpm_FF.lib"
+built = "build/tarija_gpm/views/tarija_gpm_FF.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
