@@ -4,7 +4,9 @@ Tarija-GPM design review
 The plan was reviewed before design work by three passes that had only the
 requirements and the plan, each looking for one class of failure: ordinary
 operation, limits and mode changes, and budgets. A second reading of the plan
-added cases 12 to 16. Each row gives the failing case, the fix that the
+added cases 12 to 16. The clock structure that replaced the first tree was
+reviewed the same way by one reviewer who had no part in it, with the
+requirements, the plan and the tree stage's scripts (cases 17 to 21). Each row gives the failing case, the fix that the
 specification now carries, and the test or run that shows it handled. Bench
 runs are named by their plusargs in design.json.
 
@@ -129,3 +131,45 @@ runs are named by their plusargs in design.json.
        is taken.
      - the synthesis cell count in runs/, and the goal on
        ``bench_cu32_cycles``
+   * - 17
+     - Every clone of a gate hangs on the gate's enable and test-enable nets,
+       about 60 per lane data gate and 88 to 140 fF of wire and pins. Nothing
+       after the tree repairs slew or capacitance, so an unbuffered enable
+       takes about 350 ps of the cycle.
+     - high
+     - The tree stage runs ``repair_design`` ahead of timing repair. It had
+       already failed setup by 13 ps on a lane enable at 409 ps of slew.
+     - tree stage of the clean run, ``electrical`` in its sign-off run
+       (run record Clock structure)
+   * - 18
+     - Clocked at leaf depth, the SRAMs get no hold from clock arrival, and
+       about 380 input nets need 10 to 25 ps of delay cells each at FF.
+     - low
+     - Each SRAM buffer is fed one level up, from the net that feeds the
+       cluster buffer, so the SRAM is clocked about 50 ps before the flops
+       that write it. The setup margin of its inputs stays above 400 ps.
+     - hold at FF in the clean run's sign-off, and its hold-buffer count
+   * - 19
+     - The plan's 300 ps is the median. Its own table gives 317 ps for the
+       latest flop, and the first 36 ps are the port's driving cell.
+     - low
+     - The plan states the median, the latest flop and the SRAM figure, and
+       that the cap is counted from the driving cell's input, as the
+       project's clock check measures it.
+     - project clock check in the clean run
+   * - 20
+     - ``scan_in`` and ``scan_out`` are timed against the core clock in
+       ``func``, so the first and last flop of every chain are port registers,
+       but the balance step only looked at the stream ports. A chain end on a
+       small leaf could sit 32 ps early.
+     - low
+     - The balance step and the project's clock check include the scan ports.
+     - project clock check in the clean run
+   * - 21
+     - Leaf cells are not sized by group, so a gate clone with three flops is
+       about 30 ps faster than a full one, and the spread among gated flops
+       comes from that.
+     - low
+     - Kept. Insertion delay is within the cap, and only port registers must
+       sit near the mean. Those are balanced after the tree.
+     - project clock check (flop arrivals min, median, p95, max)

@@ -361,6 +361,8 @@ proc balance_port_leaves {ports gate_masters buffer_masters delay_master thresho
   set mean [flop_mean_arrival]
   set leaves {}
   dict for {name pin} $ports {
+    # The ring chain's ends are on ring_clk, which has no part in the core mean
+    if {[slow_arrival $pin] eq ""} continue
     set net [[[$block findInst $name] findITerm CLK] getNet]
     foreach term [$net getITerms] {
       if {[$term isOutputSignal]} { dict lappend leaves [[$term getInst] getName] $pin }
