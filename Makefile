@@ -66,14 +66,14 @@ place: $(BUILD_DIR)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,cts,$< $(COMMON_TCL) flow/cts.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE)
+	$(call stamp,cts,$< $(COMMON_TCL) flow/hold.tcl flow/cts.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE)
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 cts: $(BUILD_DIR)/4_cts.odb
 
 # ROUTING
 $(STAMPS)/grt: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,grt,$< $(COMMON_TCL) flow/global_route.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE|ROUTING)
+	$(call stamp,grt,$< $(COMMON_TCL) flow/hold.tcl flow/global_route.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE|ROUTING)
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run,grt,$(OPENROAD) flow/global_route.tcl)
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -155,7 +155,7 @@ views-top-selftest: views-top
 # ECO
 # A round of repair on the final database, written as 6_eco.odb beside it; sign-off and the views use it
 $(STAMPS)/eco: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,eco,$< $(COMMON_TCL) flow/eco.tcl flow/routed.tcl flow/scan.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|ROUTING|ECO)
+	$(call stamp,eco,$< $(COMMON_TCL) flow/hold.tcl flow/eco.tcl flow/routed.tcl flow/scan.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|ROUTING|ECO)
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco
 	$(call run,eco,env ECO_START=6_final.odb $(OPENROAD) flow/eco.tcl)
 eco: $(BUILD_DIR)/6_eco.odb

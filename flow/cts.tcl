@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 source flow/$::env(DESIGN)/clock.tcl
 load_stage 3_place.odb
 set_flow_dont_use
@@ -6,6 +7,8 @@ set_flow_dont_use
 # LEAF LEVEL
 set ports [port_registers]
 build_leaf_level clk $flow(clock_leaf_limit) $flow(clock_leaf_span) $flow(clock_leaf_gates) $flow(clock_leaf_buffers) $ports
+set ring_leaves [build_buffer_leaves ring_clk $flow(clock_leaf_limit) $flow(clock_leaf_span) $flow(clock_leaf_buffers) $ports ringleaf]
+puts "clock: ring clock leaf level of $ring_leaves buffers"
 
 # TREE
 # Only the root nets get a tree: below each leaf cell the registers hang directly on its output
@@ -38,7 +41,7 @@ report_stage 4_cts_tree
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin_ps) -skip_last_gasp
 unset_dont_use $flow(hold_buffers)
-repair_timing -hold -hold_margin $flow(hold_margin_ps)
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 source flow/routed.tcl
 source flow/scan.tcl
 source flow/$::env(DESIGN)/eco.tcl

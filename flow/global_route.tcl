@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/hold.tcl
 source flow/$::env(DESIGN)/clock.tcl
 load_stage 4_cts.odb
 set_flow_dont_use
@@ -22,7 +23,7 @@ report_stage 5_1_grt_before_repair
 # works on the first route's parasitics and the whole block is routed again afterwards
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin_ps) -skip_last_gasp
-repair_timing -hold -hold_margin $flow(hold_margin_ps)
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -60,7 +60,39 @@ Tree stage with repair
 
 The flow's tree stage (``flow/cts.tcl``) on the same placement:
 
-TREE_STAGE_TABLE
+The flow's tree stage (``flow/cts.tcl``) in the clean ``make signoff`` run
+at commit 551d3a8 (8 threads, its own placement of the frozen RTL), against
+the tree stage of the gate-clone run (record Clock gate clones and the denser power grid),
+the last one built with the old structure that has these figures. The clock
+check is the project's ``scripts/clock_check.tcl`` on ``4_cts.odb`` at SS
+with parasitics estimated from placement:
 
-Not run here: global and detailed routing of this database. The clean run
-takes the structure through routing and sign-off.
+=============================== =============== ===============
+figure                          gate clones     clean run
+=============================== =============== ===============
+latest flop (ps)                404.7           314.0
+clock gate, latest (ps)         267.1           282.1
+SRAM clock pin, latest (ps)     399.3           254.3
+flop arrivals min / median /    \-              243.8 / 295.8 /
+p95 (ps)                                        307.4
+port register spread (ps)       55.8            13.5
+setup WNS after repair (ps)     -79.4           +4.6
+hold WNS after repair (ps)      +8.8            +9.5
+hold buffers                    3,525           1,877
+leaf cells                      \-              432 gate clones,
+                                                112 buffers
+tree buffers (clk, ring_clk)    \-              73, 21
+=============================== =============== ===============
+
+The tree builder's own buffers are four or five deep on ``clk`` (three on
+``ring_clk``). Before repair the worst path was again a clone's enable
+(-143.1 ps at ``g_lane[3].u_lane.u_gate_data.u_icg_leaf5/ENA``): the clones
+are clocked about 170 ps, not 300 ps, after the root, so an enable has the
+cycle less that difference. Design repair buffered the enable nets and
+timing repair met setup with 40 buffers and 66 resized cells.
+
+Hold buffers fell by 1,648: the registers now lie within 70 ps of one
+another (244 to 314 ps) where the old tree spread them over 140 ps, and the
+scan paths between neighbouring registers need far less padding.
+
+The routed figures of the same run are in the record The clean run.

@@ -248,6 +248,15 @@ proc build_leaf_level {clock limit span gate_masters buffer_masters ports} {
     }
   }
 
+  set buffers [build_buffer_leaves $clock $limit $span $buffer_masters $ports clkleaf]
+  puts "clock: leaf level of $clones gate clones and $buffers buffers, at most $limit registers each"
+}
+
+# The registers that the clock pin drives directly each get a buffer leaf at the centre of their group. Returns
+# the number of leaves. The ring clock gets the same leaf level: without it the tree builder hung the ring's reset
+# synchronizer, placed by its reset pin, on a leaf net 66 um long with 72 ps of slew at TT.
+proc build_buffer_leaves {clock limit span buffer_masters ports prefix} {
+  set block [ord::get_db_block]
   set root [[$block findBTerm $clock] getNet]
   set registers {}
   foreach sink [net_sinks $root] {
@@ -256,8 +265,8 @@ proc build_leaf_level {clock limit span gate_masters buffer_masters ports} {
   set buffers 0
   foreach group [port_groups $registers $limit $span $ports] {
     lassign [group_center $group] x y
-    set buffer [odb::dbInst_create $block [leaf_master $buffer_masters [llength $group] $limit] clkleaf_$buffers]
-    set net [odb::dbNet_create $block clkleaf_net_$buffers]
+    set buffer [odb::dbInst_create $block [leaf_master $buffer_masters [llength $group] $limit] ${prefix}_$buffers]
+    set net [odb::dbNet_create $block ${prefix}_net_$buffers]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
@@ -266,7 +275,7 @@ proc build_leaf_level {clock limit span gate_masters buffer_masters ports} {
     $buffer setPlacementStatus PLACED
     incr buffers
   }
-  puts "clock: leaf level of $clones gate clones and $buffers buffers, at most $limit registers each"
+  return $buffers
 }
 
 # PORT REGISTERS

@@ -32,7 +32,7 @@ proc eco_edits {} {
 
   repair_design
   repair_timing -setup -setup_margin $flow(setup_margin_ps) -skip_last_gasp
-  repair_timing -hold -hold_margin $flow(hold_margin_ps)
+  repair_hold
 
   set changed {}
   foreach inst [$block getInsts] {
