@@ -77,8 +77,7 @@ lane weighted sum, ``wgt5`` to      3     +29.1 to       weighted sum; met
 =================================== ===== ============== ==================================
 
 In ``shift`` the 20 worst endpoints are ``rst_n`` to the lanes' and the
-loader's gate clone enables, +126 to +141 ps under the reset's own
-maximum-delay bound. The stream ports are not timed at 842 ps in that mode.
+loader's gate clone enables, with +126 to +141 ps of slack. The stream ports are not timed at 842 ps in that mode.
 
 Results
 -------

@@ -1,15 +1,15 @@
 name,figure,value
 tarija_gpm,bench_cu32_cycles,7186
-tarija_gpm,cell_area_um2,11905.5
+tarija_gpm,cell_area_um2,11593.2
 tarija_gpm,core_area_um2,32000.2
 tarija_gpm,die_area_um2,33654.1
-tarija_gpm,excepted_endpoints,1197
+tarija_gpm,excepted_endpoints,2061
 tarija_gpm,exceptions,13
-tarija_gpm,hold_slack_ns,-0.00194
+tarija_gpm,hold_slack_ns,0.009989
 tarija_gpm,max_delays_ns,15.842
 tarija_gpm,period_ns,0.842
-tarija_gpm,power_mw,73.036
-tarija_gpm,setup_slack_ns,-0.019398
+tarija_gpm,power_mw,67.7884
+tarija_gpm,setup_slack_ns,0.016906
 tarija_gpm,synth_cells,88409
-tarija_gpm,timed_endpoints,37790
-tarija_gpm,wire_length_um,466807
+tarija_gpm,timed_endpoints,38654
+tarija_gpm,wire_length_um,469581
