@@ -12,3 +12,10 @@ lane_timing,5_1_grt,3.5,0.0,8.1,0,,17458.9
 route_first,6_final,21.8,0.0,-6.4,0,2,17458.9
 route_first_eco1,6_eco,8.2,0.0,-24.7,0,0,17504.1
 route_first_eco2,6_eco,-19.4,-21.8,-1.9,0,0,17523.5
+clean_1,4_cts,4.6,0.0,9.5,,,17169.7
+clean_1,5_1_grt,-0.8,-1.1,6.2,0,,17204.2
+clean_1,6_eco,-15.0,-15.0,10.0,0,0,17230.2
+clean_2,4_cts,4.6,0.0,9.5,,,17161.0
+clean_2,5_1_grt,-2.2,-2.9,3.9,0,,17191.4
+clean_2,6_final,-5.7,-5.7,-0.5,0,,17191.4
+clean_2,6_eco,16.9,0.0,10.0,0,0,17211.1

@@ -1,0 +1,105 @@
+The clean run
+=============
+
+``make signoff THREADS=8`` from a fresh clone with ``build/`` an empty
+folder, on this machine (15 cores, 47 GB). Each run rebuilds the block from
+synthesis to GDS with the ECO round, writes the hand-off views, runs the whole
+``signoff`` configuration (``func`` and ``shift`` at SS, TT and FF) and then
+the project's own scripts.
+
+================ ========= ============ =========================================
+run              commit    wall time    verdict
+================ ========= ============ =========================================
+first clean run  551d3a8   1 h 40 min   SIGNOFF FAIL: slack, clocks, rebuilt; own
+                                        scripts pass
+second clean run 1dd742f   1 h 37 min   SIGNOFF FAIL: rebuilt only; own scripts
+                                        pass
+sign-off again   4e5d58f   see below    VERDICT_2B
+================ ========= ============ =========================================
+
+First clean run
+---------------
+
+The tool's lines::
+
+    FAIL  rebuilt      1 of 3 items passed
+    FAIL  slack        44 of 47 items passed
+            fail setup/func/SS: -0.014976 ns (at least 0), job_valid to u_ports.job_ready_q$_DFF_PN0_/D; 1 of 19236 endpoints miss
+    FAIL  clocks       14 of 17 items passed
+            fail slew/func/TT: 71.528 ps (at most 60), u_ring_rst.stage2$_DFF_PN0_/CLK; 2 of 9124 pins over
+    SIGNOFF FAIL tarija_gpm (not signed off): 27 passed; failed: slack, clocks, rebuilt
+
+and three pending rows under which nothing failed any more (hold at FF in
+both modes, port skew).
+
+* ``slack``: a hold buffer at the ``job_valid`` port; record Setup closure.
+* ``clocks``: the ring clock had no leaf level, and the tree builder hung the
+  ring's reset synchronizer, which sits by its reset pin at the middle of the
+  south edge, on a leaf net of the ring tree 66 um long. The ring clock now
+  gets buffer leaves as the core clock does (``build_buffer_leaves`` in
+  ``flow/tarija_gpm/clock.tcl``); the second clean run built 10.
+* ``rebuilt``: the committed views came from an older database. They can only
+  match after a run has built them from the current flow.
+
+Second clean run
+----------------
+
+Commit 1dd742f, started 11:25 and ended 13:02. Every sign-off check passed
+except ``rebuilt`` (the views committed then were the first clean run's)::
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF FAIL tarija_gpm (not signed off): 29 passed; failed: rebuilt
+
+Its LEF and Liberty models were committed (4e5d58f) and ``make signoff`` was
+run again at that commit in the same build. The stages' inputs had not
+changed in content, so no stage was redone: the run was the views step's
+check, the whole ``signoff`` configuration and the project's scripts.
+
+During that second sign-off a ``make images-routed`` started from another
+checkout with the build folder given as an absolute path. The stamps hold
+the input paths as written, so that make took the floorplan's inputs for
+changed, wrote ``2_floorplan.odb`` again and had started placement when it
+was stopped. The rewritten floorplan was byte for byte the first clean run's
+(same SHA-256); the floorplan and placement stamps were put back with the
+first clean run's, which the recomputed stamps matched, and ``3_place.odb``
+and every later stage were untouched. Sign-off itself reads only the routed
+database and the views. This is a weakness of the stamps: a build folder
+named by another path redoes every stage.
+
+Figures
+-------
+
+From the sign-off at 4e5d58f (``runs/signoff.csv``) and the project's
+scripts in the second clean run:
+
+=================================== =============== ===============
+figure                              first clean run second clean run
+=================================== =============== ===============
+setup slack, worst (ps)             -15.0           +16.9
+hold slack, worst (ps)              +10.0           +10.0
+clock insertion, latest flop (ps)   294.9           296.5
+SRAM clock pins, latest (ps)        239.2           241.2
+flop arrivals min / median / p95    223.5 / 275.9 / 224.1 / 277.6 /
+(ps)                                288.8           290.8
+port register spread (ps)           16.2            16.9
+clock-pin slew at TT, worst (ps)    71.5            within 60
+hold buffers: tree, route, ECO      1,877, 248,     1,858, 78, 169
+                                    229
+placed cells                        91,507          91,368
+SLVT share                          0.40%           0.39%
+power, sustained workload (mW)      67.8            67.8
+IR drop, worst rail                 0.70%           IR_2B
+router violations                   0               0
+=================================== =============== ===============
+
+The project's scripts in the second clean run: ``check-floorplan`` (outline,
+macros, keep-outs, pins, chains and layers hold), scan shift through all nine
+chains (``SCAN SHIFT PASS``, 1,123 or 1,124 flops on chains 0 to 7, 131 on
+chain 8), clock check (``CLOCK CHECK PASS``), Vt mix (``VT MIX PASS``), the
+four-state reset simulation (``XCHECK PASS``), the freeze check
+(``FREEZE CHECK PASS: 12 runs``) and the views at an integrating level
+(``VIEWS TOP PASS`` at SS and FF).
+
+Layout picture: ``runs/img/route.png``, from ``flow/image.tcl`` on the second
+clean run's ``6_eco.odb``.
