@@ -26,13 +26,17 @@ figure                             gate-clone run  first clean run second clean 
 hold buffers, tree stage           3,525           1,877           1,858
 hold buffers, global route         \-              248             78
 hold buffers, ECO                  \-              229             169
+cells named hold* in ``6_eco``     \-              2,354           2,234
 hold slack at FF, sign-off (ps)    -1.9 (older     +10.0           +10.0
                                    flow's run)
 ``u_seq.org_word[5]/SI``           -1.9            met             met
 ================================== =============== =============== ===============
 
-The gate-clone run was not routed; its hold figure at sign-off is from the
+The hold buffer counts are the repairs' own lines (``RSZ-0032``). In the
+second clean run the routed database holds 129 more cells named ``hold*``
+than those lines add up to; that was not investigated. The gate-clone run was not routed; its hold figure at sign-off is from the
 older flow's routed run. In the first clean run 367 hold cells sat on the nets
 from input ports to their input buffers, put there by the tree-stage and
 global-route repairs; on single-load ports that costs nothing, on
-``job_valid`` it cost 15 ps of setup. The second run's repairs put none there.
+``job_valid`` it cost 15 ps of setup. In the second run's ``6_eco.odb`` none are there (query of the database's port
+nets for HB cells).
