@@ -630,5 +630,15 @@ placement (run record Clock structure, variant R).
      -
      - 297
 
-The median flop arrives at 295 ps. The ring clock has a tree of its own from
+The median flop arrives at 295 ps. The budget's SRAM line is the earlier
+feed from the cluster buffer; the flow then moved each SRAM's buffer one
+level up (see SRAMs above), which brings the SRAMs ahead of the flops: 254 ps
+at the tree stage of the second clean run.
+
+Routed, the second clean run (commit 1dd742f, extracted parasitics, the
+project's clock check at SS) gives 296.5 ps for the latest flop, 241.2 ps for
+the latest SRAM clock pin, 267.1 ps for the latest clock gate, a median flop
+arrival of 277.6 ps, and port registers within 16.9 ps of the mean. Both
+figures count the clock port's driving cell, about 36 ps at SS, which the
+specification's 350 ps cap includes. The ring clock has a tree of its own from
 its pin, and its registers are not part of the cap.

@@ -29,11 +29,11 @@ cycles checked, random set a    \-               16,100 in 1,765 holds
 cycles checked, workload        \-               1,056 in 10 holds
 fault ``late_lane_hold``        not planted      killed: ``freeze: lane gate
                                                  enables are 11111111``
-control mutants caught          19 of 20         19 of 20
+control mutants caught          \-               19 of 20
 =============================== ================ ===============================
 
 The survivor among the control mutants is number 91 (``rtl/gpm_lane.v:42``,
-``|act_q`` inverted in the logic of ``ctrl_busy``), as before this change.
+``|act_q`` inverted in the logic of ``ctrl_busy``).
 Known weakness: while a hold lasts, the sequencer's issue register may still
 step when the issue stage is empty; the check allows that and the
 specification's Hold section says so.
