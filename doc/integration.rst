@@ -10,11 +10,11 @@ interface document, and the function in the Tarija-GPM specification. These
 notes give what the core needs to place, power, clock, time and test the
 block.
 
-The block is not signed off. Every figure below comes from the routed block
-after its second ECO round, either from the third whole sign-off run on it
-(run record First routed block and whole sign-off run) or from the views
-built on the same database (run record Hand-off views on the routed block).
-They will change with the next routed database. Power and static drop rest
+The block is signed off (release 1.0). Where a section below says so, its
+figures come from the second clean ``make signoff`` run and the sign-off at
+commit 4e5d58f on its database (run record The clean run); the other figures
+are from the earlier routed block named in their section and were not
+measured again. Power and static drop rest
 on the typical-only SRAM model and are estimates.
 
 Hand-off views
@@ -97,15 +97,15 @@ the core's grid should land on the M9 straps.
 
 Static drops of the core and the block add, so the block takes a share of
 the core's budget. Its own limit is 3% of the supply on each rail, measured
-from its M9 pins with every SRAM at 3 mW or more. The first whole sign-off
-run on the routed block measured 1.53% (10.7 mV), and the third, after the
-second ECO round, 1.25% (8.8 mV), both estimates. The core must keep its own
+from its M9 pins with every SRAM at 3 mW or more. The sign-off at commit
+4e5d58f measured 0.70% (4.88 mV) on VDD and 0.65% (4.58 mV) on VSS, both
+estimates. The core must keep its own
 drop to the block's pins within its budget less the 3% that the block is
 held to.
 
-The block draws 73.0 mW at TT on the sustained workload of the testbench
-(``test=workload``, third whole sign-off run), of which the eight SRAMs take
-26.6 mW and the clock network 12.7 mW. This is an estimate.
+The block draws 67.8 mW at TT on the sustained workload of the testbench
+(``test=workload``, sign-off at commit 4e5d58f), of which the eight SRAMs take
+26.6 mW and the clock network 7.3 mW. This is an estimate.
 
 Clocks
 ------
@@ -134,9 +134,13 @@ mismatch. The registers on port paths lie from 19.1 ps before to 65.1 ps
 after the mean at SS, against the specification's 30 ps (clock check on the
 second ECO round's database).
 
-The insertion delay is not met. The latest register is clocked 441 ps after
-the ``clk`` pin at SS, against the cap of 350 ps (clock check on the second
-ECO round's database). The models give the tree as ``min_clock_tree_path``
+In the second clean run the latest register is clocked 296.5 ps after the
+``clk`` pin at SS, the latest SRAM clock pin 241.2 ps, against the cap of
+350 ps, and the port registers lie within 16.9 ps of the mean (the project's
+clock check). The sign-off at commit 4e5d58f puts the mean ``clk`` arrival
+at 255.3 ps at SS, 192.3 ps at TT and 157.9 ps at FF, and the mean
+``ring_clk`` arrival at 120.2, 89.7 and 72.9 ps. The table above and the
+model figures below are from the earlier routed block. The models give the tree as ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs on ``clk``, 228.7 and 388.5 ps at SS and
 148.0 and 256.6 ps at FF. Those are nominal, with an ideal edge on the pin
 and without the driver, so they read lower than the figures above.
@@ -193,9 +197,12 @@ outputs, hold                              36        29
 ``ring_out_valid``, hold                   113       70
 ========================================== ========= =========
 
-Note that the reference inputs keep only 1.2 ps of hold slack in the block's
-own timing at FF, so the 17.0 ps that the model shows must not be spent. The
-setup miss of 19.4 ps from ``ref_valid`` at SS is an open item of the block.
+On the second clean run's views the differences between model and block
+were at most 29.0 ps (inputs, setup), 25.7 ps (inputs, hold), 13.2 ps
+(outputs, setup), 32.3 ps (outputs, hold) and 70.8 ps (``ring_out_valid``,
+hold) at SS, and 20.1, 11.8, 6.2, 29.6 and 49.2 ps at FF (``make views-top``
+in that run). The margins above cover them. The worst hold slack of the
+reference inputs in the block's own timing at FF is 15.3 ps there.
 
 Streams
 -------

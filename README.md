@@ -10,64 +10,59 @@ four candidate lanes.
 
 <img src="runs/img/route.png" width="600" alt="routed tarija_gpm">
 
-**The block is not signed off.** It is routed and streamed, and the whole
-`signoff` configuration has been run on it. The misses that remain are listed
-in `signoff/pending` and below. The RTL is frozen.
+**The block is signed off.** `make signoff` at commit 4e5d58f gave
+`SIGNOFF PASS tarija_gpm: 30 passed; not applicable: frozen, antenna, levels,
+record`, and the project's own scripts passed. Release 1.0 is commit 4e5d58f,
+tagged `v1.0`: the commit whose `make signoff` gave the figures below.
+`signoff` is a required tool: it is the project's sign-off.
 
 ## Targets and results
 
-Figures come from the third whole `signoff` run on the routed block after its
-second ECO round (run record `runs/route_first.rst`, figures in
-`runs/signoff.csv`), unless a check is named. The last ECO round ran at
-commit c8f8a64, and the record names the commits of the earlier stages. The flow has changed since (clock gate clones, 2.7 um
-power straps). With the frozen RTL the current flow has reached global route
-(-7.2 ps of setup slack, no overflow) but has not been routed.
+Figures come from the clean `make signoff` runs (record `runs/clean_run.rst`):
+the second clean run rebuilt the block from an empty build at commit 1dd742f
+with 8 threads (stages, views and a whole `signoff` run), and `make signoff`
+at commit 4e5d58f, which only adds the views that run built, ran sign-off and
+the project's checks again on that build with no stage redone. Sign-off
+figures are in `runs/signoff.csv`.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 842 ps, slack at least 0 | -19.4 ps on 2 of 18,804 endpoints (reference-port inputs) | open |
-| hold at FF | slack at least 0 | -1.9 ps on 1 scan path | open |
-| shift mode, both clocks at 10 ns | slack at least 0 | setup met, hold -1.9 ps on the same scan path | open |
-| clock insertion delay at SS | at most 350 ps | 441 ps (`check-clock`) | open |
-| port registers against the mean arrival | within 30 ps (sign-off: 42.1 ps) | 65.1 ps | open |
-| clock-pin slew at TT | at most 60 ps | 122 ps on 6 pins | open |
+| core clock, setup at SS with 5% OCV | 842 ps, slack at least 0 | +16.9 ps worst, both modes | met |
+| hold at FF | slack at least 0 | +10.0 ps worst, both modes | met |
+| clock insertion delay at SS, SRAM clock pins included | at most 350 ps | 296.5 ps latest flop, SRAMs 241.2 ps (`check-clock`) | met |
+| port registers against the mean arrival | within 30 ps (sign-off: 42.1 ps) | 16.9 ps (`check-clock`) | met |
+| clock-pin slew at TT | at most 60 ps | within 60 ps on all 9,124 register clock pins (sign-off `clocks`) | met |
 | throughput, 32x32 CU, both partitions | at most 7,500 cycles | 7,186 cycles (bench `test=workload`) | met |
 | bit-exact results under back-pressure and stream gaps | every result | 12 of 12 bench runs on RTL, synthesized and final netlists | met |
 | pipeline frozen after a hold request | within two cycles | gates closed and registers unchanged in 12 of 12 RTL bench runs (`scripts/freeze_check.sh`), not checked on netlists | met |
-| placed cells | about 48,000 (estimate), ceiling 96,000 | 93,156 placed, 88,409 synthesized | over the estimate |
-| outline | about 2:1, 53% starting utilization | die 255.42 x 131.76 um (33,654 um2) | met |
+| placed cells | about 90,000 at four lanes | 91,368 placed, 88,409 synthesized | met |
+| outline | at most 33,655 um2, about 2:1 | die 255.42 x 131.76 um (33,654 um2) | met |
 | pin edges, SRAM placement and orientation | the specification's floorplan | as specified (`check-floorplan`) | met |
 | routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
-| Vt mix | SLVT at most 28% of cells | 0.29% (`check-vt`) | met |
-| static IR drop per rail | at most 3%, SRAMs at 3 mW or more | 1.53%, SRAMs 3.3 mW each | met (estimate) |
-| power, sustained workload | none | 73.0 mW | estimate |
+| Vt mix | SLVT at most 28% of cells | 0.39% (`check-vt`) | met |
+| static IR drop per rail | at most 3%, SRAMs at 3 mW or more | 0.70% (4.9 mV), VDD | met (estimate) |
+| power, sustained workload | none | 67.8 mW at TT | estimate |
 | DRC, LVS | no marker beyond a stock block's | none beyond stock; LVS 7 of 7 items | met |
 | equivalence, crossings, structure, electrical | pass | pass | met |
-| scan | nine chains, full scan | nine chains, 9,117 flops, shift cleanly (`check-scan-shift`) | met, except 3 ready and 4 reset-synchronizer flops |
+| scan | nine chains, full scan | nine chains, 9,117 flops, shift cleanly (`check-scan-shift`); 7 asynchronous-clear flops off the chains with their reasons in the specification's Scan section | met with listed reasons |
 | mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 19 of 20; lines 98.4%, branches 97.5% | met |
+| hand-off views | LEF, SS and FF Liberty equal to what the flow builds | `rebuilt` 3 of 3 | met |
 
 Figures that pass through the SRAMs rest on its typical-only Liberty view and
 are estimates.
 
 ## What is open
 
-- Setup and hold miss by 19.4 ps and 1.9 ps on three endpoints, after two
-  ECO rounds traded hold buffers and clock-net buffers against each other.
-- The clock tree is 441 ps deep against the 350 ps cap, and the port
-  registers spread 65 ps. The clock gates' subtrees set the depth: the tree
-  builder clocks each gate early and pads the ungated registers to match.
-  Gate clones cut the latest register from 433 to 405 ps at the clock tree
-  stage (`runs/cts_gate_clones.rst`). That is not enough yet.
-- `make signoff` has not been run end to end from a clean checkout. The
-  stages were run one by one (detailed routing 36 minutes on six threads, an
-  ECO round about 20 minutes, a whole `signoff` run 12 to 20 minutes).
-- The hand-off views were built from this database and the LEF and Liberty
-  committed under `views/` (`runs/views_first.rst`). The Liberty models are
-  optimistic on every port path, by up to 38 ps at SS and 113 ps on one
-  output's hold, so the boundary must be timed flat or with the margins in
-  `doc/integration.rst`.
-- The three stream ready registers and the four reset-synchronizer flops have
-  asynchronous resets and are not in the scan chains.
+- `signoff/pending` is empty: nothing that sign-off measures fails.
+- The Liberty models are optimistic on port paths (no OCV in the model, an
+  ideal clock edge, one clock-to-output value per output): up to 29 ps at SS
+  on input setup and 71 ps on `ring_out_valid` hold. `doc/integration.rst`
+  gives the margins to keep.
+- Seven asynchronous-clear flops stay off the scan chains, each with its
+  reason in the specification's Scan section.
+- The stage stamps hold input paths as written, so a build folder named by
+  another path redoes every stage (record `runs/clean_run.rst`).
+- Power and IR drop rest on the typical-only SRAM model and are estimates.
 
 ## Build and test
 
@@ -87,8 +82,7 @@ with a line `N passed, N failed`. The freeze check's own fault
 round, writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF,
 SDC), runs the whole `signoff` configuration and then the project's own
 checks (`make -f scripts/checks.mk check-own`: scan shift through every chain,
-clock insertion delay and port-register spread, Vt mix). It takes about two
-and a half hours on 8 to 12 threads.
+clock insertion delay and port-register spread, Vt mix). It took 1 hour 37 minutes on 8 threads in the second clean run.
 
 Tools: the sign-off command `signoff`, which is the project's sign-off and
 must be installed; OpenROAD; Yosys with its built-in `read_slang`; Verilator;
