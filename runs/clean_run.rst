@@ -14,7 +14,7 @@ first clean run  551d3a8   1 h 40 min   SIGNOFF FAIL: slack, clocks, rebuilt; ow
                                         scripts pass
 second clean run 1dd742f   1 h 37 min   SIGNOFF FAIL: rebuilt only; own scripts
                                         pass
-sign-off again   4e5d58f   see below    VERDICT_2B
+sign-off again   4e5d58f   about 35 min SIGNOFF PASS (30 passed); own scripts pass
 ================ ========= ============ =========================================
 
 First clean run
@@ -89,7 +89,7 @@ hold buffers: tree, route, ECO      1,877, 248,     1,858, 78, 169
 placed cells                        91,507          91,368
 SLVT share                          0.40%           0.39%
 power, sustained workload (mW)      67.8            67.8
-IR drop, worst rail                 0.70%           IR_2B
+IR drop, worst rail                 0.70%           0.70%
 router violations                   0               0
 =================================== =============== ===============
 
@@ -103,3 +103,12 @@ four-state reset simulation (``XCHECK PASS``), the freeze check
 
 Layout picture: ``runs/img/route.png``, from ``flow/image.tcl`` on the second
 clean run's ``6_eco.odb``.
+
+The sign-off at 4e5d58f::
+
+    PASS  rebuilt      3 of 3 items passed
+    SIGNOFF PASS tarija_gpm: 30 passed; not applicable: frozen, antenna, levels, record
+
+and the project's scripts again: ``SCAN SHIFT PASS``, ``CLOCK CHECK PASS``,
+``VT MIX PASS``, ``XCHECK PASS``, ``FREEZE CHECK PASS: 12 runs``,
+``VIEWS TOP PASS`` at SS and FF; ``make signoff`` exited 0.
