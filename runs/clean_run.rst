@@ -112,3 +112,9 @@ The sign-off at 4e5d58f::
 and the project's scripts again: ``SCAN SHIFT PASS``, ``CLOCK CHECK PASS``,
 ``VT MIX PASS``, ``XCHECK PASS``, ``FREEZE CHECK PASS: 12 runs``,
 ``VIEWS TOP PASS`` at SS and FF; ``make signoff`` exited 0.
+
+Then ``signoff run signoff/tarija_gpm.toml --release -j 8 -D layout=6_eco``
+on the same build::
+
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels

@@ -14,7 +14,9 @@ four candidate lanes.
 `SIGNOFF PASS tarija_gpm: 30 passed; not applicable: frozen, antenna, levels,
 record`, and the project's own scripts passed. Release 1.0 is commit 4e5d58f,
 tagged `v1.0`: the commit whose `make signoff` gave the figures below.
-`signoff` is a required tool: it is the project's sign-off.
+`signoff run signoff/tarija_gpm.toml --release` on the same build gave
+`SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna,
+levels`. `signoff` is a required tool: it is the project's sign-off.
 
 ## Targets and results
 
