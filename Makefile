@@ -29,10 +29,12 @@ all: gds
 
 # STAMPS
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
-# rewritten only when they differ, so dates alone never start a stage.
+# rewritten only when they differ, so dates alone never start a stage. Only the hashes go into a
+# stamp, not the paths, so a build folder reached by another path redoes nothing.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); awk -v keep='$(3)' -f flow/sections.awk $(SETUP) | sha256sum; } > $@.new
+	@sha256sum $(2) > $@.sums
+	@{ cut -d' ' -f1 $@.sums; awk -v keep='$(3)' -f flow/sections.awk $(SETUP) | sha256sum; } > $@.new; rm -f $@.sums
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
