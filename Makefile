@@ -221,6 +221,7 @@ signoff: gds-eco views
 	$(MAKE) -f scripts/checks.mk check-own || status=1; \
 	scripts/xcheck.sh || status=1; \
 	scripts/freeze_check.sh || status=1; \
+	scripts/token_proof.sh || status=1; \
 	$(MAKE) views-top || status=1; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Landing checks: lock, design and bench (with mutants and coverage), model, freeze check, flow to global placement, early sign-off, floorplan targets.
+# Landing checks: lock, design and bench (with mutants and coverage), model, freeze check, lane token proof, flow to global placement, early sign-off, floorplan targets.
 set -u
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
@@ -44,6 +44,8 @@ step function signoff_only build/signoff/ci_function lock,design,bench,mutants,c
 step freeze scripts/freeze_check.sh
 step xcheck scripts/xcheck.sh
 step xcheck_selftest scripts/xcheck.sh --selftest
+step token_proof scripts/token_proof.sh
+step token_proof_selftest scripts/token_proof.sh --selftest
 step place make ci-place THREADS="$threads"
 
 echo
