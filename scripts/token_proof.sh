@@ -62,4 +62,11 @@ if [ "$(echo "$result" | tail -1)" != "PASS" ]; then
     echo "TOKEN PROOF FAIL: status $(echo "$result" | tail -1), see $out/proof.log"
     exit 1
 fi
+
+# A checker that failed to bind would leave nothing to prove: four asserts in each of the four lanes
+asserts=$(sed -n 's/^ *\([0-9]*\) *\$assert$/\1/p' "$out/proof/model/design_aiger.log" | tail -1)
+if [ "${asserts:-0}" -ne 16 ]; then
+    echo "TOKEN PROOF FAIL: ${asserts:-no} asserts in the model, 16 expected"
+    exit 1
+fi
 echo "TOKEN PROOF PASS: every lane's active rows are followed by a row or a round-end token"
