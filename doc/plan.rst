@@ -335,6 +335,13 @@ reset is ORed into every gate enable, so a synchronous reset always reaches
 the registers behind a gate. In scan mode ``scan_en`` drives the test input of
 every gate, so shift clocks every register.
 
+Within a round the broadcast register carries a row in every cycle that it is
+not frozen, and the round's last row carries the end token. A lane therefore
+never holds an active row in ``act_q`` while ``bc_valid`` is low and
+``last_q`` is clear. ``scripts/token_proof.sh`` proves this on RTL for every
+lane, from reset and with ``scan_en`` low, and its selftest must fail on a
+copy whose sequencer leaves a gap inside a round.
+
 Resets
 ~~~~~~
 

@@ -33,7 +33,12 @@ control mutants caught          \-               19 of 20
 =============================== ================ ===============================
 
 The survivor among the control mutants is number 91 (``rtl/gpm_lane.v:42``,
-``|act_q`` inverted in the logic of ``ctrl_busy``).
+``|act_q`` inverted in the logic of ``ctrl_busy``). It changes no output in
+the functional mode. The lane token proof shows that the state in which it
+would stop a lane's tokens is never reached, and that its extra control clock
+edges load only the values already held. No bench case that keeps to the
+functional mode can catch it (run record *Control mutant 91*).
+
 Known weakness: while a hold lasts, the sequencer's issue register may still
 step when the issue stage is empty; the check allows that and the
 specification's Hold section says so.

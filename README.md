@@ -47,7 +47,7 @@ figures are in `runs/signoff.csv`.
 | DRC, LVS | no marker beyond a stock block's | none beyond stock; LVS 7 of 7 items | met |
 | equivalence, crossings, structure, electrical | pass | pass | met |
 | scan | nine chains, full scan | nine chains, 9,117 flops, shift cleanly (`check-scan-shift`); 7 asynchronous-clear flops off the chains with their reasons in the specification's Scan section | met with listed reasons |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 19 of 20; lines 98.4%, branches 97.5% | met |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 19 of 20; lines 98.4%, branches 97.5%; survivor 91 changes no output in the functional mode (`scripts/token_proof.sh`, run after the sign-off; run record *Control mutant 91*) | met |
 | hand-off views | LEF, SS and FF Liberty equal to what the flow builds | `rebuilt` 3 of 3 | met |
 
 Figures that pass through the SRAMs rest on its typical-only Liberty view and
@@ -75,8 +75,9 @@ The test command, which `.ci/run` calls:
 It runs, through `scripts/ci.sh`: the lock comparison; the design, the
 testbench, coverage and mutants through `signoff`; the reference model's
 checks; the testbench's freeze check on RTL; the four-state reset simulation
-and its self-test; and the flow through global placement with the placement
-gate, the floorplan check, their self-tests and the early sign-off. It ends
+and its self-test; the lane token proof and its self-test; and the flow
+through global placement with the placement gate, the floorplan check, their
+self-tests and the early sign-off. It ends
 with a line `N passed, N failed`. The freeze check's own fault
 (`late_lane_hold`) is planted by the whole `signoff` run.
 
@@ -84,10 +85,12 @@ with a line `N passed, N failed`. The freeze check's own fault
 round, writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF,
 SDC), runs the whole `signoff` configuration and then the project's own
 checks (`make -f scripts/checks.mk check-own`: scan shift through every chain,
-clock insertion delay and port-register spread, Vt mix). It took 1 hour 37 minutes on 8 threads in the second clean run.
+clock insertion delay and port-register spread, Vt mix; then the four-state
+reset simulation, the freeze check and the lane token proof). It took 1 hour 37 minutes on 8 threads in the second clean run.
 
 Tools: the sign-off command `signoff`, which is the project's sign-off and
-must be installed; OpenROAD; Yosys with its built-in `read_slang`; Verilator;
+must be installed; OpenROAD; Yosys with its built-in `read_slang`;
+SymbiYosys with ABC; Verilator;
 Icarus Verilog; KLayout; Python 3. The ASAP7 platform is read where it lies
 under `$FLOW_HOME/platforms/asap7`, and no kit file is copied into the
 repository. Verilog models of kit cells for the project's own simulations are
@@ -99,6 +102,7 @@ made at run time under `build/`.
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the top-level testbench, unit testbenches, simulation models of the SRAM and the clock gate, the scan and four-state benches |
+| `formal/` | the lane token proof: its SymbiYosys script and the harness bound into every lane |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated case sets, the hand-worked results and the patch of the sign-off fault |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own (`flow.sdc`) |
