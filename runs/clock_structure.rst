@@ -58,8 +58,6 @@ R     Q, early port leaves delayed, then sized       229   295    308   317   15
 Tree stage with repair
 ----------------------
 
-The flow's tree stage (``flow/cts.tcl``) on the same placement:
-
 The flow's tree stage (``flow/cts.tcl``) in the clean ``make signoff`` run
 at commit 551d3a8 (8 threads, its own placement of the frozen RTL), against
 the tree stage of the gate-clone run (record Clock gate clones and the denser power grid),
