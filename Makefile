@@ -105,7 +105,7 @@ gds: $(BUILD_DIR)/6_final.gds
 # Liberty files are committed under views/ and sign-off compares them with these
 VIEWS_DB := $(BUILD_DIR)/6_eco.odb
 $(STAMPS)/views: $(VIEWS_DB) FORCE
-	$(call stamp,views,$< $(COMMON_TCL) flow/views.tcl flow/views_sdc.tcl $(CONSTRAINTS),COMMON)
+	$(call stamp,views,$< $(COMMON_TCL) flow/views.tcl flow/views_pins.tcl flow/views_model.tcl flow/views_sdc.tcl $(CONSTRAINTS),COMMON)
 $(BUILD_DIR)/views/.done: $(STAMPS)/views
 	$(call run,views_SS,env VIEW_CORNER=SS VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
 	$(call run,views_FF,env VIEW_CORNER=FF VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
@@ -115,9 +115,10 @@ $(BUILD_DIR)/views/.done: $(STAMPS)/views
 views: $(BUILD_DIR)/views/.done $(BUILD_DIR)/6_eco.gds
 
 # Copies the built LEF and Liberty into views/ for a commit
+VIEWS_LIBS := $(foreach corner,SS FF,$(foreach side,max min,$(DESIGN)_$(corner)_$(side).lib))
 views-commit: $(BUILD_DIR)/views/.done
 	mkdir -p views
-	cp $(BUILD_DIR)/views/$(DESIGN).lef $(BUILD_DIR)/views/$(DESIGN)_SS.lib $(BUILD_DIR)/views/$(DESIGN)_FF.lib views/
+	cp $(BUILD_DIR)/views/$(DESIGN).lef $(addprefix $(BUILD_DIR)/views/,$(VIEWS_LIBS)) views/
 
 # THE VIEWS AT AN INTEGRATING LEVEL
 # The block's own port timing at each corner, two sessions side by side at two threads each, then a
@@ -137,21 +138,30 @@ views-top: $(BUILD_DIR)/views/.done
 	done; [ $$status -eq 0 ]
 	@status=0; for corner in SS FF; do \
 	  log=$(VIEWS_TOP)/top_$$corner.log; \
-	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$$corner VIEWS_LIB=$(BUILD_DIR)/views/$(DESIGN)_$$corner.lib \
-	    VIEWS_BLOCK=$(VIEWS_TOP)/block_$$corner.tsv openroad -no_init -threads 1 -exit scripts/views_top.tcl > $$log 2>&1 || status=1; \
+	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$$corner VIEWS_LIB_MAX=$(BUILD_DIR)/views/$(DESIGN)_$${corner}_max.lib \
+	    VIEWS_LIB_MIN=$(BUILD_DIR)/views/$(DESIGN)_$${corner}_min.lib VIEWS_BLOCK=$(VIEWS_TOP)/block_$$corner.tsv \
+	    openroad -no_init -threads 1 -exit scripts/views_top.tcl > $$log 2>&1 || status=1; \
 	  grep '^views:\|^VIEWS TOP' $$log || tail -5 $$log; \
 	  grep -q '^VIEWS TOP PASS' $$log || status=1; \
 	done; [ $$status -eq 0 ]
 
-# A missing model and a model without one of the block's ports must both fail
+# A missing model, a model without one of the block's ports, and a model with one arc 5 ps ahead of
+# the block must each fail. The arc is that of the port check where the model lies closest to the block.
+VIEWS_SPOILS := missing spoiled optimistic
 views-top-selftest: views-top
-	@sed '/^    pin("res_valid") {/,/^    }/d' $(BUILD_DIR)/views/$(DESIGN)_SS.lib > $(VIEWS_TOP)/spoiled_SS.lib
-	@passed=0; failed=0; for spoil in $(VIEWS_TOP)/missing_SS.lib $(VIEWS_TOP)/spoiled_SS.lib; do \
-	  log=$(VIEWS_TOP)/selftest_$$(basename $$spoil .lib).log; \
-	  $(VIEWS_TOP_ENV) VIEWS_CORNER=SS VIEWS_LIB=$$spoil VIEWS_BLOCK=$(VIEWS_TOP)/block_SS.tsv \
+	@sed '/^    pin("res_valid") {/,/^    }/d' $(BUILD_DIR)/views/$(DESIGN)_SS_max.lib > $(VIEWS_TOP)/spoiled_SS_max.lib
+	@python3 scripts/views_spoil.py $(VIEWS_TOP)/compare_SS.tsv $(BUILD_DIR)/views/$(DESIGN)_SS 5 $(VIEWS_TOP)/optimistic_SS
+	@passed=0; failed=0; for spoil in $(VIEWS_SPOILS); do \
+	  log=$(VIEWS_TOP)/selftest_$$spoil.log; max=$(BUILD_DIR)/views/$(DESIGN)_SS_max.lib; min=$(BUILD_DIR)/views/$(DESIGN)_SS_min.lib; \
+	  case $$spoil in \
+	    missing) max=$(VIEWS_TOP)/missing_SS_max.lib ;; \
+	    spoiled) max=$(VIEWS_TOP)/spoiled_SS_max.lib ;; \
+	    optimistic) max=$(VIEWS_TOP)/optimistic_SS_max.lib; min=$(VIEWS_TOP)/optimistic_SS_min.lib ;; \
+	  esac; \
+	  $(VIEWS_TOP_ENV) VIEWS_CORNER=SS VIEWS_LIB_MAX=$$max VIEWS_LIB_MIN=$$min VIEWS_BLOCK=$(VIEWS_TOP)/block_SS.tsv \
 	    openroad -no_init -threads 1 -exit scripts/views_top.tcl > $$log 2>&1; status=$$?; \
-	  if [ $$status -ne 0 ] && grep -q '^VIEWS TOP FAIL' $$log; then echo "caught $$(basename $$spoil): $$(grep -m1 '^VIEWS TOP FAIL' $$log)"; passed=$$((passed + 1)); \
-	  else echo "MISSED $$(basename $$spoil)"; failed=$$((failed + 1)); fi; \
+	  if [ $$status -ne 0 ] && grep -q '^VIEWS TOP FAIL' $$log; then echo "caught $$spoil: $$(grep -m1 '^VIEWS TOP FAIL' $$log)"; passed=$$((passed + 1)); \
+	  else echo "MISSED $$spoil"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ECO
@@ -222,7 +232,7 @@ signoff: gds-eco views
 	scripts/xcheck.sh || status=1; \
 	scripts/freeze_check.sh || status=1; \
 	scripts/token_proof.sh || status=1; \
-	$(MAKE) views-top || status=1; \
+	$(MAKE) views-top-selftest || status=1; \
 	exit $$status
 
 images: $(BUILD_DIR)/3_place.odb

@@ -51,11 +51,21 @@ proc slack {port side} {
   return [format %.2f [get_property [lindex $paths 0] slack]]
 }
 
+# The clock of the port's own delay in the constraints, or "none"
+proc port_clock {port} {
+  set input [expr {[get_property $port direction] eq "input"}]
+  foreach path [find_timing_paths [expr {$input ? "-from" : "-to"}] $port -path_delay max -group_path_count 10] {
+    if {[catch {get_name [get_property $path [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]} clock]} continue
+    return $clock
+  }
+  return none
+}
+
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set port [get_ports [$bterm getName]]
   set direction [string tolower [$bterm getIoType]]
-  puts $out [join [list port [get_full_name $port] $direction [slack $port max] [slack $port min]] \t]
+  puts $out [join [list port [get_full_name $port] $direction [slack $port max] [slack $port min] [port_clock $port]] \t]
 }
 close $out
 puts "VIEWS BLOCK PASS: $corner, [file tail $result]"

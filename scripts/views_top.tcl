@@ -1,18 +1,23 @@
 source flow/common.tcl
 set corner $::env(VIEWS_CORNER)
 set lef $::env(VIEWS_LEF)
-set library $::env(VIEWS_LIB)
+set library_max $::env(VIEWS_LIB_MAX)
+set library_min $::env(VIEWS_LIB_MIN)
 set block_result $::env(VIEWS_BLOCK)
 set work $::env(VIEWS_WORK)
 set limits $flow(root)/signoff/$flow(design).limits.toml
-set tolerance_ps 5.0
+set configuration $flow(root)/signoff/$flow(design).toml
+# Liberty's rounding may leave a model up to 1 ps ahead of the block; more fails. A model more than
+# 10 ps behind the block is listed.
+set optimism_ps 1.0
+set pessimism_ps 10.0
 
 proc views_fail {message} {
   puts "VIEWS TOP FAIL: $message"
   exit 1
 }
 
-foreach file [list $flow(tech_lef) $lef $library $block_result $limits] {
+foreach file [list $flow(tech_lef) $lef $library_max $library_min $block_result $limits $configuration] {
   if {![file isfile $file]} { views_fail "$file is missing" }
 }
 file mkdir $work
@@ -26,7 +31,7 @@ while {[gets $in line] >= 0} {
   set fields [split $line \t]
   switch [lindex $fields 0] {
     latency { dict set latency [lindex $fields 1] [lrange $fields 2 3] }
-    port { dict set block_ports [lindex $fields 1] [lrange $fields 2 4] }
+    port { dict set block_ports [lindex $fields 1] [lrange $fields 2 5] }
   }
 }
 close $in
@@ -66,8 +71,9 @@ foreach entry [limit_entries $limits timing.clock] {
 foreach clock {clk ring_clk} {
   if {![dict exists $clocks $clock]} { views_fail "the limits give no functional period for $clock" }
 }
+# The scan ports' functional budget is the configuration's, beside the specification's
 set budgets {}
-foreach entry [limit_entries $limits timing.port] {
+foreach entry [concat [limit_entries $limits timing.port] [limit_entries $configuration timing.port]] {
   if {[in_func $entry] && [dict get $entry name] ne "*"} { lappend budgets $entry }
 }
 if {![llength $budgets]} { views_fail "the limits give no functional port budget" }
@@ -98,27 +104,32 @@ puts $out "endmodule"
 close $out
 
 # LOAD
-# The block by its abstract and its model alone, with the driver cell of the budgets at this corner
+# The block by its abstract and its two models alone, the late one for late paths and the early one
+# for early paths, with the driver cell of the budgets at this corner
 set driver [dict get [lindex $budgets 0] driver]
 read_lef $flow(tech_lef)
 read_lef $lef
 read_liberty [lsearch -inline -glob [corner_libs $corner] *INVBUF_RVT*]
-read_liberty $library
+read_liberty -max $library_max
+read_liberty -min $library_min
 read_verilog $top
 link_design views_top
 
 # PINS
 # Every port of the block must be in the abstract and the model with its direction, and nothing more
 set master [[ord::get_db] findMaster $flow(design)]
-set cell [get_lib_cells */$flow(design)]
-if {$master eq "NULL" || $cell eq ""} { views_fail "$flow(design) is not in both the abstract and the model" }
+set cells [get_lib_cells */$flow(design)]
+if {$master eq "NULL" || [llength $cells] != 2} { views_fail "$flow(design) is not in the abstract and both models" }
 set missing {}
 dict for {name fields} $block_ports {
   set direction [lindex $fields 0]
   set term [$master findMTerm $name]
   if {$term eq "NULL" || [string tolower [$term getIoType]] ne $direction} { lappend missing "$name (abstract)" }
-  set pin [get_lib_pins -quiet $flow(design)/$name]
-  if {$pin eq "" || [get_property $pin direction] ne $direction} { lappend missing "$name (model)" }
+  set pins [get_lib_pins -quiet */$flow(design)/$name]
+  if {[llength $pins] != 2} { lappend missing "$name ([llength $pins] of 2 models)" }
+  foreach pin $pins {
+    if {[get_property $pin direction] ne $direction} { lappend missing "$name (model direction)" }
+  }
 }
 foreach term [$master getMTerms] {
   if {[$term getSigType] ni {POWER GROUND} && ![dict exists $block_ports [$term getName]]} { lappend missing "[$term getName] (abstract only)" }
@@ -153,25 +164,32 @@ foreach {clock prefix} {clk core ring_clk ring} {
 }
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
-# write_timing_model sets the derates aside, so the core applies the specification's 5% OCV to the
-# model's arcs as to any cell. Only its clock-to-output arcs take it: a setup or hold arc holds the
-# difference of a data and a clock delay, which no factor on the arc can widen.
+# The specification's 5% OCV on the top's own cells and wires. The models already hold the block's
+# derates, so their arcs take none.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells */$flow(design)]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells */$flow(design)]
 set driver_pin [get_full_name [get_lib_pins -of_objects [get_lib_cells */$driver] -filter "direction == output"]]
 set_driving_cell -lib_cell $driver -pin [file tail $driver_pin] [get_ports {clk ring_clk}]
 
+# The ring's scan chain runs on ring_clk, and the functional constraints give its ports the ring's
+# budget
 set budgeted {}
 dict for {name fields} $block_ports {
   set direction [lindex $fields 0]
+  set match $name
+  if {[lindex $fields 3] eq "ring_clk" && ![string match ring_* $name]} {
+    set match [expr {$direction eq "input" ? "ring_in_$name" : "ring_out_$name"}]
+  }
   foreach entry $budgets {
-    if {![string match [dict get $entry name] $name]} continue
+    if {![string match [dict get $entry name] $match]} continue
     set key [expr {$direction eq "input" ? "input_ns" : "output_ns"}]
     if {![dict exists $entry $key]} break
     lassign [dict get $entry $key] low high
-    set prefix [expr {[string match ring_* $name] ? "ring" : "core"}]
+    set prefix [expr {[string match ring_* $match] ? "ring" : "core"}]
     set port [get_ports $name]
     if {$direction eq "input"} {
       set_input_delay -clock ${prefix}_launch -min [expr {$low * 1000.0}] $port
@@ -182,7 +200,7 @@ dict for {name fields} $block_ports {
       set_output_delay -clock ${prefix}_capture -max [expr {$high * 1000.0}] $port
       set_load [dict get $entry load_ff] $port
     }
-    dict set budgeted $name [string map {_* {}} [dict get $entry name]]
+    dict set budgeted $name [expr {[string match scan_* $name] ? "scan" : [string map {_* {}} [dict get $entry name]]}]
     break
   }
 }
@@ -200,6 +218,8 @@ set worst_block {}
 set worst_model {}
 set spread {}
 set unmodelled {}
+set optimistic {}
+set pessimistic {}
 set out [open $work/compare_$corner.tsv w]
 puts $out [join {port interface block_setup model_setup block_hold model_hold} \t]
 dict for {name interface} $budgeted {
@@ -216,16 +236,17 @@ dict for {name interface} $budgeted {
     }
     set key "$interface $direction $check"
     set difference [expr {$model - $block}]
+    if {$difference > $optimism_ps} { lappend optimistic [format "%s %s %+.2f ps" $name $check $difference] }
+    if {$difference < -$pessimism_ps} { lappend pessimistic [format "%s %s %+.2f ps" $name $check $difference] }
     if {![dict exists $worst_block $key]} {
       dict set worst_block $key $block
       dict set worst_model $key $model
-      dict set spread $key [list $difference $difference 0]
+      dict set spread $key [list $difference $difference]
     }
     if {$block < [dict get $worst_block $key]} { dict set worst_block $key $block }
     if {$model < [dict get $worst_model $key]} { dict set worst_model $key $model }
-    lassign [dict get $spread $key] low high count
-    if {abs($difference) > $tolerance_ps} { incr count }
-    dict set spread $key [list [expr {min($low, $difference)}] [expr {max($high, $difference)}] $count]
+    lassign [dict get $spread $key] low high
+    dict set spread $key [list [expr {min($low, $difference)}] [expr {max($high, $difference)}]]
   }
 }
 close $out
@@ -233,13 +254,13 @@ close $out
 # Worst slack of each interface, and how far the model lies from the block port by port
 puts [format "views: %s, port registers clocked at %.1f to %.1f ps (clk) and %.1f to %.1f ps (ring_clk)" $corner \
         {*}[dict get $latency clk] {*}[dict get $latency ring_clk]]
-set differing 0
 foreach key [lsort [dict keys $worst_block]] {
-  lassign [dict get $spread $key] low high count
-  incr differing $count
-  puts [format "views: %s, %-20s worst slack block %8.2f model %8.2f ps, model minus block %+7.2f to %+7.2f ps, %d of the ports beyond %.0f ps" \
-          $corner $key [dict get $worst_block $key] [dict get $worst_model $key] $low $high $count $tolerance_ps]
+  lassign [dict get $spread $key] low high
+  puts [format "views: %s, %-20s worst slack block %8.2f model %8.2f ps, model minus block %+7.2f to %+7.2f ps" \
+          $corner $key [dict get $worst_block $key] [dict get $worst_model $key] $low $high]
 }
+foreach line $pessimistic { puts "views: $corner, more than $pessimism_ps ps behind the block: $line" }
 
 if {[llength $unmodelled]} { views_fail "$corner, [llength $unmodelled] port checks timed on one side only: [lrange $unmodelled 0 9]" }
-puts "VIEWS TOP PASS: $corner, [dict size $budgeted] ports timed through the abstract and the model, $differing checks beyond $tolerance_ps ps of the block"
+if {[llength $optimistic]} { views_fail "$corner, [llength $optimistic] port checks where the model is more than $optimism_ps ps ahead of the block: [lrange $optimistic 0 9]" }
+puts "VIEWS TOP PASS: $corner, [dict size $budgeted] ports timed through the abstract and the models, none more than $optimism_ps ps ahead of the block, [llength $pessimistic] checks more than $pessimism_ps ps behind it"

@@ -36,12 +36,20 @@ committed = "views/tarija_gpm.lef"
 built = "build/tarija_gpm/views/tarija_gpm.lef"
 
 [[rebuilt]]
-committed = "views/tarija_gpm_SS.lib"
-built = "build/tarija_gpm/views/tarija_gpm_SS.lib"
+committed = "views/tarija_gpm_SS_max.lib"
+built = "build/tarija_gpm/views/tarija_gpm_SS_max.lib"
 
 [[rebuilt]]
-committed = "views/tarija_gpm_FF.lib"
-built = "build/tarija_gpm/views/tarija_gpm_FF.lib"
+committed = "views/tarija_gpm_SS_min.lib"
+built = "build/tarija_gpm/views/tarija_gpm_SS_min.lib"
+
+[[rebuilt]]
+committed = "views/tarija_gpm_FF_max.lib"
+built = "build/tarija_gpm/views/tarija_gpm_FF_max.lib"
+
+[[rebuilt]]
+committed = "views/tarija_gpm_FF_min.lib"
+built = "build/tarija_gpm/views/tarija_gpm_FF_min.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }
