@@ -24,7 +24,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff early ci-place \
-        check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco clean FORCE
+        check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco stamp-test clean FORCE
 all: gds
 
 # STAMPS
@@ -217,6 +217,11 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF) --early $(BUILD_DIR)/3_place.odb
 
 ci-place: check-placed check-placed-selftest check-floorplan check-floorplan-selftest early
+
+# Stamps of a fully built folder: reached by another path nothing is redone, and one changed input
+# redoes its stage and those after it. Stages never run, and the folder itself is only read.
+stamp-test:
+	scripts/stamp_test.sh
 
 # The README's test command, which CI runs
 ci:

@@ -88,6 +88,8 @@ checks (`make -f scripts/checks.mk check-own`: scan shift through every chain,
 clock insertion delay and port-register spread, Vt mix; then the four-state
 reset simulation, the freeze check and the lane token proof). It took 1 hour 37 minutes on 8 threads in the second clean run.
 
+`make stamp-test BUILD_DIR=<built folder>` checks the stage stamps of a whole build without running a stage (record `runs/stamp_test.rst`).
+
 Tools: the sign-off command `signoff`, which is the project's sign-off and
 must be installed; OpenROAD; Yosys with its built-in `read_slang`;
 SymbiYosys with ABC; Verilator;
