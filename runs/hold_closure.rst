@@ -34,7 +34,9 @@ hold slack at FF, sign-off (ps)    -1.9 (older     +10.0           +10.0
 
 The hold buffer counts are the repairs' own lines (``RSZ-0032``). In the
 second clean run the routed database holds 129 more cells named ``hold*``
-than those lines add up to; that was not investigated. The gate-clone run was not routed; its hold figure at sign-off is from the
+than those lines add up to, because the global-route repair's line counts
+only the buffers kept after the one it backed out, and that repair inserted
+207 (record Hold cell count). The gate-clone run was not routed; its hold figure at sign-off is from the
 older flow's routed run. In the first clean run 367 hold cells sat on the nets
 from input ports to their input buffers, put there by the tree-stage and
 global-route repairs; on single-load ports that costs nothing, on
