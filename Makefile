@@ -144,6 +144,8 @@ views-top: $(BUILD_DIR)/views/.done
 	  grep '^views:\|^VIEWS TOP' $$log || tail -5 $$log; \
 	  grep -q '^VIEWS TOP PASS' $$log || status=1; \
 	done; [ $$status -eq 0 ]
+	@python3 scripts/views_table.py $(VIEWS_TOP)/compare_SS.tsv $(VIEWS_TOP)/compare_FF.tsv > $(VIEWS_TOP)/table.rst
+	@cat $(VIEWS_TOP)/table.rst
 
 # A missing model, a model without one of the block's ports, and a model with one arc 5 ps ahead of
 # the block must each fail. The arc is that of the port check where the model lies closest to the block.

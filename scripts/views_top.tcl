@@ -221,13 +221,13 @@ set unmodelled {}
 set optimistic {}
 set pessimistic {}
 set out [open $work/compare_$corner.tsv w]
-puts $out [join {port interface block_setup model_setup block_hold model_hold} \t]
+puts $out [join {port interface direction block_setup model_setup block_hold model_hold} \t]
 dict for {name interface} $budgeted {
   lassign [dict get $block_ports $name] direction block_setup block_hold
   set port [get_ports $name]
   set model_setup [slack $port max]
   set model_hold [slack $port min]
-  puts $out [join [list $name $interface $block_setup $model_setup $block_hold $model_hold] \t]
+  puts $out [join [list $name $interface $direction $block_setup $model_setup $block_hold $model_hold] \t]
   foreach {check block model} [list setup $block_setup $model_setup hold $block_hold $model_hold] {
     if {$block eq "none" && $model eq "none"} continue
     if {$block eq "none" || $model eq "none"} {
