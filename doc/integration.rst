@@ -10,40 +10,78 @@ interface document, and the function in the Tarija-GPM specification. These
 notes give what the core needs to place, power, clock, time and test the
 block.
 
-The block is signed off (release 1.0). Where a section below says so, its
-figures come from the second clean ``make signoff`` run and the sign-off at
-commit 4e5d58f on its database (run record The clean run); the other figures
-are from the earlier routed block named in their section and were not
-measured again. Power and static drop rest
-on the typical-only SRAM model and are estimates.
+The block is signed off (release 1.1). Every figure below comes from the
+release run, the clean ``make signoff`` at commit @RELEASE@ (run record The
+clean run), or from the views and the abstract that it built, unless its
+section says otherwise. Power and static drop rest on the typical-only SRAM
+model and are estimates.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views from the routed database into
 ``build/tarija_gpm/views/``, beside the GDS that the ECO stage streams. The
-abstract and the two timing models are also committed under ``views/``, and
+abstract and the four timing models are also committed under ``views/``, and
 sign-off checks that they equal the built ones.
 
-=================== =============================== ==========================================
-view                file                            content
-=================== =============================== ==========================================
-layout              ``../6_eco.gds``                the routed block with the cell layouts
-abstract            ``tarija_gpm.lef``              outline, signal pins on M4 and M5, supply
-                                                    pins on M8 and M9, M1 to M7 obstructed
-timing model, SS    ``tarija_gpm_SS.lib``           0.63 V, 100 C, functional mode
-timing model, FF    ``tarija_gpm_FF.lib``           0.77 V, 0 C, functional mode
-netlist             ``tarija_gpm.v``                final netlist, no fill, decap or tap cells
-parasitics          ``tarija_gpm_SS.spef``,         extracted from the routed block, one set of
-                    ``tarija_gpm_FF.spef``          rules for both corners
-constraints         ``tarija_gpm_func.sdc``,        each mode's constraints as the timer holds
-                    ``tarija_gpm_shift.sdc``        them at SS
-=================== =============================== ==========================================
+======================= =============================== ==========================================
+view                    file                            content
+======================= =============================== ==========================================
+layout                  ``../6_eco.gds``                the routed block with the cell layouts
+abstract                ``tarija_gpm.lef``              outline, signal pins on M4 and M5, supply
+                                                        pins on M8 and M9, M1 to M7 obstructed
+timing models, SS       ``tarija_gpm_SS_max.lib``,      0.63 V, 100 C, functional mode, late
+                        ``tarija_gpm_SS_min.lib``       and early paths
+timing models, FF       ``tarija_gpm_FF_max.lib``,      0.77 V, 0 C, functional mode, late
+                        ``tarija_gpm_FF_min.lib``       and early paths
+netlist                 ``tarija_gpm.v``                final netlist, no fill, decap or tap cells
+parasitics              ``tarija_gpm_SS.spef``,         extracted from the routed block, one set of
+                        ``tarija_gpm_FF.spef``          rules for both corners
+constraints             ``tarija_gpm_func.sdc``,        each mode's constraints as the timer holds
+                        ``tarija_gpm_shift.sdc``        them at SS
+======================= =============================== ==========================================
 
-Each model was written at its corner in a session of its own, from the
-functional constraints without the port driver. The SRAM macros inside the
-block have only a typical Liberty view, which the block's own timing derates
-by 10%.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has a late model (``_max``) and an early model (``_min``). Both
+hold the block's own timing at that corner, as sign-off times it: the
+extracted parasitics, the specification's 5% OCV on cells and wires (10% on
+the SRAMs, whose Liberty view is typical only), the specification's driver
+on every input and 4 fF on every output. The setup and hold arcs of an input
+are the same in both models. A clock-to-output arc gives the latest path in
+the late model and the earliest in the early one. The core reads a corner
+as follows, with propagated clocks, and gives the models no derate of its
+own, because their arcs already carry the block's:
+
+::
+
+   read_liberty -max tarija_gpm_SS_max.lib
+   read_liberty -min tarija_gpm_SS_min.lib
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells */tarija_gpm]
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells */tarija_gpm]
+
+``write_timing_model`` gives the pins, their capacitance and the list of
+arcs. Its values are nominal, counted from an ideal edge on the clock pin,
+with one clock-to-output value for both kinds of path, so ``make views``
+replaces every value with one measured on the routed block
+(``flow/views_model.tcl``). An arc counts from the arrival at the pin that a
+timer computes for the specification's driver (``BUFx4_ASAP7_75t_R``) into
+the pin's capacitance in the model (``flow/views_pins.tcl``). A core that
+drives a pin differently moves that arrival by its own timing, while the
+arcs keep the slew at the pin that the specification's driver gives.
+
+* Setup and hold arcs are scalar. The clock-to-output tables follow the load
+  and meet the measured delay at 4 fF plus the pin's own capacitance.
+* The models carry no clock reconvergence credit, since a register of the
+  core shares no clock path with the block's registers. No port path of
+  the block gets such a credit in its own timing either.
+* ``rst_n`` and ``ring_rst_n`` have no arcs. Both are asserted
+  asynchronously and released through the block's own synchronizers, and
+  the functional constraints bound only the wire to them.
+* The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the
+  earliest and the latest arrival at the block's registers, counted from
+  the pin. OpenSTA uses them only with an ideal clock.
 
 Outline and pins
 ----------------
@@ -119,31 +157,26 @@ the core's tree must reach the block's ``clk`` pin earlier by the latency
 below.
 
 ============================================= ========= ========= =========
-``clk`` arrival after the pin, with the        SS        TT        FF
+arrival after the pin, with the               SS        TT        FF
 specification's driver on the pin (ps)
 ============================================= ========= ========= =========
-mean over the block's registers               316.3     240.4     198.1
-reference register, early and late            292.7,    \-        182.4,
-                                              340.0               213.8
+``clk``, mean over the block's registers       @CLKSS@     @CLKTT@     @CLKFF@
+``clk``, reference register, early and late   @REFSS@    \-        @REFFF@
+``ring_clk``, mean over the block's registers  @RINGSS@     @RINGTT@      @RINGFF@
 ============================================= ========= ========= =========
 
-The means are those of the third whole sign-off run, and the early and late
-arrivals those of the views run. For ``ring_clk`` the mean is 136.1 ps at
-SS, 104.7 ps at TT and 87.4 ps at FF, with 10 ns of period to absorb any
-mismatch. The registers on port paths lie from 19.1 ps before to 65.1 ps
-after the mean at SS, against the specification's 30 ps (clock check on the
-second ECO round's database).
+The means are sign-off's, and the reference register is the one nearest the
+mean at SS and FF, with its early and late arrival in the block's own timing
+(``make views-top``). ``ring_clk`` has 10 ns of period to absorb any
+mismatch. At SS the latest register is clocked @LATEST@ ps after the ``clk``
+pin and the latest SRAM clock pin @SRAM@ ps, against the cap of 350 ps, and
+the port registers lie within @SPREAD@ ps of the mean (the project's clock
+check), against the specification's 30 ps.
 
-In the second clean run the latest register is clocked 296.5 ps after the
-``clk`` pin at SS, the latest SRAM clock pin 241.2 ps, against the cap of
-350 ps, and the port registers lie within 16.9 ps of the mean (the project's
-clock check). The sign-off at commit 4e5d58f puts the mean ``clk`` arrival
-at 255.3 ps at SS, 192.3 ps at TT and 157.9 ps at FF, and the mean
-``ring_clk`` arrival at 120.2, 89.7 and 72.9 ps. The table above and the
-model figures below are from the earlier routed block. The models give the tree as ``min_clock_tree_path``
-and ``max_clock_tree_path`` arcs on ``clk``, 228.7 and 388.5 ps at SS and
-148.0 and 256.6 ps at FF. Those are nominal, with an ideal edge on the pin
-and without the driver, so they read lower than the figures above.
+The timing models give the arrival at the registers from the pin as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``,
+@TREESS@ ps at SS and @TREEFF@ ps at FF. They count from the
+pin's own arrival, which the specification's driver puts at @PINSS@ ps at SS.
 
 Port timing
 -----------
@@ -162,47 +195,27 @@ reference stream             ``clk``      460
 ring                         ``ring_clk`` 4,000
 ============================ ============ ===================
 
-The models are optimistic on every port path. ``write_timing_model`` builds
-the arcs without the OCV derates, writes the clock pin with an ideal edge,
-and keeps one clock-to-output value per output, that of the latest path,
-which the core then uses for hold as well. With the models read at a top
-under these budgets and the specification's 5% OCV on the model's arcs, the
-worst port slacks came out as follows (views run, in ps).
+The release run timed the block's port paths twice at each corner (``make
+views-top``): in the block's own timing, and at a top that holds only the
+abstract and the two models of the corner, read as the section Timing
+models says, under these budgets. The core's registers are virtual clocks at
+the reference register's early and late arrival. Every check of a port with
+a budget is compared, setup and hold, inputs and outputs. The target fails on
+any check where a model's slack is more than 1 ps above the block's, and
+lists every check where it is more than 10 ps below. A positive difference
+below means that the model is ahead of the block (in ps).
 
-=============================== ========= ========= ========= =========
-check                           block     model     block     model
-                                SS        SS        FF        FF
-=============================== ========= ========= ========= =========
-reference inputs, setup         -19.4     10.4      158.9     178.2
-reference inputs, hold          48.2      77.3      1.2       17.0
-original inputs, hold           50.5      81.6      6.0       23.0
-job inputs, hold                57.6      81.3      11.9      27.2
-result outputs, setup           160.9     172.7     300.2     302.9
-ring outputs, hold              87.2      95.0      43.0      48.2
-=============================== ========= ========= ========= =========
+@TABLE1@
 
-Until the models carry the block's OCV and its early paths, the core must
-either time the boundary flat, from the netlist and the SPEF of the block, or keep the following
-margins on the block's port paths when it times with the models. They are
-the largest differences between the model and the block over all ports of
-each kind on this database, rounded up.
+No check is listed as more than 10 ps behind the block. The worst slack of
+each kind of port path, in the block and through the models:
 
-========================================== ========= =========
-margin on paths at the block's ports (ps)   SS        FF
-========================================== ========= =========
-inputs, setup                              30        20
-inputs, hold                               38        19
-outputs, setup                             17        9
-outputs, hold                              36        29
-``ring_out_valid``, hold                   113       70
-========================================== ========= =========
+@TABLE2@
 
-On the second clean run's views the differences between model and block
-were at most 29.0 ps (inputs, setup), 25.7 ps (inputs, hold), 13.2 ps
-(outputs, setup), 32.3 ps (outputs, hold) and 70.8 ps (``ring_out_valid``,
-hold) at SS, and 20.1, 11.8, 6.2, 29.6 and 49.2 ps at FF (``make views-top``
-in that run). The margins above cover them. The worst hold slack of the
-reference inputs in the block's own timing at FF is 15.3 ps there.
+The scan ports have the functional mode's budget of half a core cycle, and
+``scan_in[8]`` and ``scan_out[8]``, on the ring's chain, the ring's. The
+shift mode's own budget (4 ns) is not compared here. The models hold the
+functional mode only.
 
 Streams
 -------

@@ -93,6 +93,10 @@ IR drop, worst rail                 0.70%           0.70%
 router violations                   0               0
 =================================== =============== ===============
 
+The hold buffer counts are the repairs' own lines. The global-route repair
+of the second clean run inserted 207, not 78: its line counts only the
+buffers kept after the one that it backed out (record Hold cell count).
+
 The project's scripts in the second clean run: ``check-floorplan`` (outline,
 macros, keep-outs, pins, chains and layers hold), scan shift through all nine
 chains (``SCAN SHIFT PASS``, 1,123 or 1,124 flops on chains 0 to 7, 131 on
