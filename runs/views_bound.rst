@@ -35,6 +35,13 @@ its own. Clock reconvergence does not enter: with it on and off, the port
 slacks that we sampled were equal, and the model's slacks meet the block's
 (which allow for it) on every port.
 
+``flow/views_model.tcl`` stops when an arc of the model has no path in the
+block, or a measured path has no arc in the model. Both were seen once, in a
+scratch session on a model text with the hold arcs of ``job_valid`` cut out
+(``views: 1864 measured arcs are not in the model``, the cut took more than
+those arcs) and with one of its arcs moved to ``ring_clk`` (``views: the
+block has no path for the model's arc job_valid ring_clk hold rise``).
+
 ``make views-top`` now fails on any budgeted port check where a model's slack
 is more than 1 ps above the block's, and lists those more than 10 ps below.
 It also covers the scan ports under their functional budget. The self-test
