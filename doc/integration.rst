@@ -11,7 +11,7 @@ notes give what the core needs to place, power, clock, time and test the
 block.
 
 The block is signed off (release 1.1). Every figure below comes from the
-release run, the clean ``make signoff`` at commit @RELEASE@ (run record The
+release run, the clean ``make signoff`` at commit 4796abc (run record The
 clean run), or from the views and the abstract that it built, unless its
 section says otherwise. Power and static drop rest on the typical-only SRAM
 model and are estimates.
@@ -74,8 +74,9 @@ arcs keep the slew at the pin that the specification's driver gives.
 * Setup and hold arcs are scalar. The clock-to-output tables follow the load
   and meet the measured delay at 4 fF plus the pin's own capacitance.
 * The models carry no clock reconvergence credit, since a register of the
-  core shares no clock path with the block's registers. No port path of
-  the block gets such a credit in its own timing either.
+  core shares no clock path with the block's registers. The block's own
+  port slacks, which allow for it, meet the models' to within 0.5 ps, so no
+  port path of the block has such a credit.
 * ``rst_n`` and ``ring_rst_n`` have no arcs. Both are asserted
   asynchronously and released through the block's own synchronizers, and
   the functional constraints bound only the wire to them.
@@ -135,15 +136,15 @@ the core's grid should land on the M9 straps.
 
 Static drops of the core and the block add, so the block takes a share of
 the core's budget. Its own limit is 3% of the supply on each rail, measured
-from its M9 pins with every SRAM at 3 mW or more. The sign-off at commit
-4e5d58f measured 0.70% (4.88 mV) on VDD and 0.65% (4.58 mV) on VSS, both
-estimates. The core must keep its own
+from its M9 pins with every SRAM at 3 mW or more. The release run measured
+0.70% (4.88 mV) on VDD and 0.65% (4.58 mV) on VSS, both estimates. The core must keep its own
 drop to the block's pins within its budget less the 3% that the block is
 held to.
 
 The block draws 67.8 mW at TT on the sustained workload of the testbench
-(``test=workload``, sign-off at commit 4e5d58f), of which the eight SRAMs take
-26.6 mW and the clock network 7.3 mW. This is an estimate.
+(``test=workload``, release run), of which the eight SRAMs take 26.6 mW and
+the clock buffers and gates 7.3 mW (sums over the instances of sign-off's
+power report). This is an estimate.
 
 Clocks
 ------
@@ -160,23 +161,25 @@ below.
 arrival after the pin, with the               SS        TT        FF
 specification's driver on the pin (ps)
 ============================================= ========= ========= =========
-``clk``, mean over the block's registers       @CLKSS@     @CLKTT@     @CLKFF@
-``clk``, reference register, early and late   @REFSS@    \-        @REFFF@
-``ring_clk``, mean over the block's registers  @RINGSS@     @RINGTT@      @RINGFF@
+``clk``, mean over the block's registers      255.3     192.3     157.9
+``clk``, reference register, early and late   234.3,    \-        144.9,
+                                              276.3               170.9
+``ring_clk``, mean over the block's registers 120.2     89.7      72.9
 ============================================= ========= ========= =========
 
 The means are sign-off's, and the reference register is the one nearest the
 mean at SS and FF, with its early and late arrival in the block's own timing
 (``make views-top``). ``ring_clk`` has 10 ns of period to absorb any
-mismatch. At SS the latest register is clocked @LATEST@ ps after the ``clk``
-pin and the latest SRAM clock pin @SRAM@ ps, against the cap of 350 ps, and
-the port registers lie within @SPREAD@ ps of the mean (the project's clock
+mismatch. At SS the latest register is clocked 296.5 ps after the ``clk``
+pin and the latest SRAM clock pin 241.2 ps, against the cap of 350 ps, and
+the port registers lie within 16.9 ps of the mean (the project's clock
 check), against the specification's 30 ps.
 
 The timing models give the arrival at the registers from the pin as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk``,
-@TREESS@ ps at SS and @TREEFF@ ps at FF. They count from the
-pin's own arrival, which the specification's driver puts at @PINSS@ ps at SS.
+172.1 and 274.9 ps at SS and 110.1 and 175.4 ps at FF. They count from the
+pin's own arrival, which the specification's driver puts at 19.6 to 21.6 ps
+at SS.
 
 Port timing
 -----------
@@ -205,12 +208,46 @@ any check where a model's slack is more than 1 ps above the block's, and
 lists every check where it is more than 10 ps below. A positive difference
 below means that the model is ahead of the block (in ps).
 
-@TABLE1@
+====================== ========== =========== ========== ===========
+model minus block (ps) SS largest SS smallest FF largest FF smallest
+====================== ========== =========== ========== ===========
+inputs, setup          +0.42      -0.45       +0.40      -0.31
+inputs, hold           +0.09      -0.08       +0.10      -0.09
+outputs, setup         +0.05      -0.05       +0.05      -0.05
+outputs, hold          +0.05      -0.05       +0.05      -0.05
+====================== ========== =========== ========== ===========
 
 No check is listed as more than 10 ps behind the block. The worst slack of
 each kind of port path, in the block and through the models:
 
-@TABLE2@
+=============================== ======== ======== ======== ========
+worst port slack (ps)           block SS model SS block FF model FF
+=============================== ======== ======== ======== ========
+reference stream inputs, setup  54.72    54.75    200.05   200.05
+reference stream inputs, hold   39.75    39.73    15.32    15.30
+reference stream outputs, setup 123.06   123.08   226.46   226.47
+reference stream outputs, hold  187.87   187.87   105.69   105.68
+original stream inputs, setup   146.86   146.83   282.02   281.94
+original stream inputs, hold    54.48    54.54    18.61    18.68
+original stream outputs, setup  266.49   266.48   349.34   349.37
+original stream outputs, hold   131.88   131.87   69.05    69.08
+job port inputs, setup          59.09    59.07    219.64   219.74
+job port inputs, hold           57.58    57.60    20.07    20.03
+job port outputs, setup         313.67   313.68   393.06   393.07
+job port outputs, hold          124.68   124.67   64.74    64.78
+result port inputs, setup       16.91    17.33    195.80   195.81
+result port inputs, hold        99.87    99.82    54.34    54.35
+result port outputs, setup      191.11   191.08   315.42   315.47
+result port outputs, hold       94.71    94.67    44.86    44.88
+ring inputs, setup              5624.03  5623.58  5782.23  5782.20
+ring inputs, hold               30.74    30.76    10.31    10.32
+ring outputs, setup             5783.25  5783.20  5868.92  5868.94
+ring outputs, hold              88.62    88.62    40.31    40.29
+scan inputs, setup              132.33   132.26   230.37   230.39
+scan inputs, hold               51.67    51.73    20.15    20.14
+scan outputs, setup             68.90    68.88    205.91   205.87
+scan outputs, hold              158.22   158.17   81.11    81.08
+=============================== ======== ======== ======== ========
 
 The scan ports have the functional mode's budget of half a core cycle, and
 ``scan_in[8]`` and ``scan_out[8]``, on the ring's chain, the ring's. The
@@ -324,8 +361,7 @@ chain clock        flops   ``scan_out``
 The ASAP7 scan flop has only an inverted output, so a chain inverts at every
 stage, and its output polarity follows from its length and the inverters
 between stages. The lengths and polarities are those of the scan shift check
-on the second ECO round's database, which shifted patterns through all nine
-chains. Seven flops are not in any chain: the four stages of the two reset
+in the release run, which shifted patterns through all nine chains. Seven flops are not in any chain: the four stages of the two reset
 synchronizers and the three stream ready registers, all with asynchronous
 resets. Only the shift mode is constrained. Capture was not timed as a mode
 of its own.

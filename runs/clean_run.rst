@@ -15,6 +15,8 @@ first clean run  551d3a8   1 h 40 min   SIGNOFF FAIL: slack, clocks, rebuilt; ow
 second clean run 1dd742f   1 h 37 min   SIGNOFF FAIL: rebuilt only; own scripts
                                         pass
 sign-off again   4e5d58f   about 35 min SIGNOFF PASS (30 passed); own scripts pass
+rebuild          17ff01f   1 h 38 min   SIGNOFF PASS (30 passed); own scripts pass
+release 1.1      4796abc   1 h 45 min   SIGNOFF PASS (30 passed); own scripts pass
 ================ ========= ============ =========================================
 
 First clean run
@@ -122,3 +124,40 @@ on the same build::
 
     PASS  record       16 of 16 items passed
     SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.1
+-----------
+
+The rebuild at 17ff01f changed only the stage stamps against release 1.0,
+and gave sign-off figures equal to 1.0's to the last digit (setup
+0.016906 ns, hold 0.009989 ns). Its database served the work on the timing
+models (record Timing models that bound the block).
+
+The release run at 4796abc changed the views, the project's checks and the
+records, and no input of a layout stage, against 1.0. Every stage's summary
+line equals the second clean run's, and so do ``runs/signoff.csv`` and the
+routed picture ``runs/img/route.png``, which ``flow/image.tcl`` drew again
+from this run's ``6_eco.odb`` byte for byte. The tool's lines::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    SIGNOFF PASS tarija_gpm: 30 passed; not applicable: frozen, antenna, levels, record
+
+The project's scripts in the same run::
+
+    SCAN SHIFT PASS
+    clock: insertion delay 296.5 ps, cap 350 ps: PASS
+    clock: port register spread 16.9 ps, limit 30 ps: PASS
+    vt: SLVT 0.39% of 91368 cells, limit 28%: PASS
+    XCHECK PASS: 558 clk and 44 ring_clk samples
+    FREEZE CHECK PASS: 12 runs
+    TOKEN PROOF PASS: every lane's active rows are followed by a row or a round-end token
+    VIEWS TOP PASS: SS, 494 ports timed through the abstract and the models, none more than 1.0 ps ahead of the block, 0 checks more than 10.0 ps behind it
+    VIEWS TOP PASS: FF, 494 ports timed through the abstract and the models, none more than 1.0 ps ahead of the block, 0 checks more than 10.0 ps behind it
+    caught missing: VIEWS TOP FAIL: build/tarija_gpm/views_top/missing_SS_max.lib is missing
+    caught spoiled: VIEWS TOP FAIL: 1 ports differ from the block: {res_valid (1 of 2 models)}
+    caught optimistic: VIEWS TOP FAIL: SS, 1 port checks where the model is more than 1.0 ps ahead of the block: {res_ready setup +5.42 ps}
+
+``make signoff`` exited 0. ``make stamp-test`` on the same build, reached as
+``/var/cache/tarija_gpm/release/tarija_gpm`` rather than through the
+checkout's ``build`` link, ended ``STAMP TEST PASS``: nothing redone in case
+1, and only ``final`` and the stages after it in case 2.

@@ -19,3 +19,7 @@ clean_2,4_cts,4.6,0.0,9.5,,,17161.0
 clean_2,5_1_grt,-2.2,-2.9,3.9,0,,17191.4
 clean_2,6_final,-5.7,-5.7,-0.5,0,,17191.4
 clean_2,6_eco,16.9,0.0,10.0,0,0,17211.1
+release_1_1,4_cts,4.6,0.0,9.5,,,17161.0
+release_1_1,5_1_grt,-2.2,-2.9,3.9,0,,17191.4
+release_1_1,6_final,-5.7,-5.7,-0.5,0,,17191.4
+release_1_1,6_eco,16.9,0.0,10.0,0,0,17211.1
