@@ -161,3 +161,10 @@ The project's scripts in the same run::
 ``/var/cache/tarija_gpm/release/tarija_gpm`` rather than through the
 checkout's ``build`` link, ended ``STAMP TEST PASS``: nothing redone in case
 1, and only ``final`` and the stages after it in case 2.
+
+Then ``signoff run signoff/tarija_gpm.toml --release -j 8 -D layout=6_eco``
+on the same build, in an output folder of its own::
+
+    PASS  rebuilt      5 of 5 items passed
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels

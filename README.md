@@ -10,22 +10,29 @@ four candidate lanes.
 
 <img src="runs/img/route.png" width="600" alt="routed tarija_gpm">
 
-**The block is signed off.** `make signoff` at commit 4e5d58f gave
-`SIGNOFF PASS tarija_gpm: 30 passed; not applicable: frozen, antenna, levels,
-record`, and the project's own scripts passed. Release 1.0 is commit 4e5d58f,
-tagged `v1.0`: the commit whose `make signoff` gave the figures below.
-`signoff run signoff/tarija_gpm.toml --release` on the same build gave
-`SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna,
-levels`. `signoff` is a required tool: it is the project's sign-off.
+**The block is signed off (release 1.1).** `make signoff THREADS=8` from an
+empty build at commit 4796abc gave `SIGNOFF PASS tarija_gpm: 30 passed; not
+applicable: frozen, antenna, levels, record`, and the project's own scripts
+passed, the views check among them. `signoff run signoff/tarija_gpm.toml
+--release` on the same build gave `SIGNOFF PASS tarija_gpm: 31 passed; not
+applicable: frozen, antenna, levels`. `signoff` is a required tool: it is the
+project's sign-off.
+
+## Releases
+
+A release is the commit whose `make signoff` gave its figures. A checkout
+carries no tags, so this table is the record of releases.
+
+| release | commit | `make signoff` | `--release` on that build | what changed |
+|---|---|---|---|---|
+| 1.0 | 4e5d58f | on the build of the second clean run (empty build at 1dd742f, 8 threads, 1 h 37 min), no stage redone: SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | the first signed-off block |
+| 1.1 | 4796abc | empty build, 8 threads, 1 h 45 min: SIGNOFF PASS, 30 passed; own scripts pass | SIGNOFF PASS, 31 passed | timing models that bound the block (a late and an early model a corner), a views check that fails on an optimistic model, the lane token proof for control mutant 91, stage stamps on content alone with their test; RTL, constraints and layout stages unchanged, layout figures equal to 1.0's |
 
 ## Targets and results
 
-Figures come from the clean `make signoff` runs (record `runs/clean_run.rst`):
-the second clean run rebuilt the block from an empty build at commit 1dd742f
-with 8 threads (stages, views and a whole `signoff` run), and `make signoff`
-at commit 4e5d58f, which only adds the views that run built, ran sign-off and
-the project's checks again on that build with no stage redone. Sign-off
-figures are in `runs/signoff.csv`.
+Figures come from the release run, `make signoff` from an empty build at
+commit 4796abc (record `runs/clean_run.rst`). Sign-off figures are in
+`runs/signoff.csv`.
 
 | target | specification | measured | status |
 |---|---|---|---|
@@ -33,7 +40,7 @@ figures are in `runs/signoff.csv`.
 | hold at FF | slack at least 0 | +10.0 ps worst, both modes | met |
 | clock insertion delay at SS, SRAM clock pins included | at most 350 ps | 296.5 ps latest flop, SRAMs 241.2 ps (`check-clock`) | met |
 | port registers against the mean arrival | within 30 ps (sign-off: 42.1 ps) | 16.9 ps (`check-clock`) | met |
-| clock-pin slew at TT | at most 60 ps | within 60 ps on all 9,124 register clock pins (sign-off `clocks`) | met |
+| clock-pin slew at TT | at most 60 ps | 51.6 ps worst on 9,124 register clock pins (sign-off `clocks`) | met |
 | throughput, 32x32 CU, both partitions | at most 7,500 cycles | 7,186 cycles (bench `test=workload`) | met |
 | bit-exact results under back-pressure and stream gaps | every result | 12 of 12 bench runs on RTL, synthesized and final netlists | met |
 | pipeline frozen after a hold request | within two cycles | gates closed and registers unchanged in 12 of 12 RTL bench runs (`scripts/freeze_check.sh`), not checked on netlists | met |
@@ -47,8 +54,9 @@ figures are in `runs/signoff.csv`.
 | DRC, LVS | no marker beyond a stock block's | none beyond stock; LVS 7 of 7 items | met |
 | equivalence, crossings, structure, electrical | pass | pass | met |
 | scan | nine chains, full scan | nine chains, 9,117 flops, shift cleanly (`check-scan-shift`); 7 asynchronous-clear flops off the chains with their reasons in the specification's Scan section | met with listed reasons |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 19 of 20; lines 98.4%, branches 97.5%; survivor 91 changes no output in the functional mode (`scripts/token_proof.sh`, run after the sign-off; run record *Control mutant 91*) | met |
-| hand-off views | LEF, SS and FF Liberty equal to what the flow builds | `rebuilt` 3 of 3 | met |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 19 of 20; lines 98.4%, branches 97.5%; survivor 91 changes no output in the functional mode (`scripts/token_proof.sh`; record `runs/mutant_91.rst`) | met |
+| hand-off views | LEF and Liberty equal to what the flow builds | `rebuilt` 5 of 5 | met |
+| timing models against the block | no port check more than 1 ps optimistic | within 0.45 ps of the block on all 494 budgeted ports at SS and FF (`make views-top`) | met |
 
 Figures that pass through the SRAMs rest on its typical-only Liberty view and
 are estimates.
@@ -56,14 +64,19 @@ are estimates.
 ## What is open
 
 - `signoff/pending` is empty: nothing that sign-off measures fails.
-- The Liberty models are optimistic on port paths (no OCV in the model, an
-  ideal clock edge, one clock-to-output value per output): up to 29 ps at SS
-  on input setup and 71 ps on `ring_out_valid` hold. `doc/integration.rst`
-  gives the margins to keep.
+- The timing models' setup and hold arcs are scalar, taken at the slew of
+  the specification's driver, and the models hold the functional mode only
+  (record `runs/views_bound.rst`).
+- Sign-off's mutants check still lists control mutant 91 as a survivor,
+  because its own equivalence proof does not finish. The lane token proof
+  shows that it changes no output while `scan_en` is low. With `scan_en`
+  high in the functional mode, which the specification forbids, the proof
+  fails, and no bench case covers that (record `runs/mutant_91.rst`).
 - Seven asynchronous-clear flops stay off the scan chains, each with its
   reason in the specification's Scan section.
-- The stage stamps hold input paths as written, so a build folder named by
-  another path redoes every stage (record `runs/clean_run.rst`).
+- A hold repair's own count (`RSZ-0032`) can be lower than the buffers it
+  inserts: in the clean runs the global-route repair inserted 207 and
+  reported 78 (record `runs/hold_cells.rst`).
 - Power and IR drop rest on the typical-only SRAM model and are estimates.
 
 ## Build and test
@@ -82,11 +95,15 @@ with a line `N passed, N failed`. The freeze check's own fault
 (`late_lane_hold`) is planted by the whole `signoff` run.
 
 `make signoff` rebuilds the block from synthesis to GDS, including the ECO
-round, writes the hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF,
-SDC), runs the whole `signoff` configuration and then the project's own
+round, writes the hand-off views (GDS, LEF, late and early Liberty at SS and
+FF, netlist, SPEF, SDC), runs the whole `signoff` configuration and then the project's own
 checks (`make -f scripts/checks.mk check-own`: scan shift through every chain,
 clock insertion delay and port-register spread, Vt mix; then the four-state
-reset simulation, the freeze check and the lane token proof). It took 1 hour 37 minutes on 8 threads in the second clean run.
+reset simulation, the freeze check, the lane token proof, and the views at
+an integrating level with their self-test). On 8 threads it took 1 h 37 min
+to 1 h 45 min in the project's clean runs (record `runs/clean_run.rst`), and
+one rebuild outside these records took 3 h 26 min on a machine of the same
+kind.
 
 `make stamp-test BUILD_DIR=<built folder>` checks the stage stamps of a whole build without running a stage (record `runs/stamp_test.rst`).
 
@@ -112,5 +129,5 @@ made at run time under `build/`.
 | `scripts/` | landing checks and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, model notes |
-| `views/` | the hand-off abstract and the SS and FF timing models, written by `make views` |
+| `views/` | the hand-off abstract and the late and early timing models at SS and FF, written by `make views` |
 | `runs/` | the run table, run records and layout pictures |
