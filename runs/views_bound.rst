@@ -66,7 +66,9 @@ outputs, setup +8.4 to +13.2  -0.05 to +0.05 +0.9 to +6.2   -0.05 to +0.05
 outputs, hold  +2.1 to +70.8  -0.05 to +0.05 +3.1 to +49.2  -0.05 to +0.05
 ============== ============== ============== ============== ==============
 
-::
+The release run at 4796abc built the same models from an empty build, and
+its ``make views-top`` gave the same figures to the last digit (integration
+notes, section Port timing)::
 
    VIEWS TOP PASS: SS, 494 ports timed through the abstract and the models, none more than 1.0 ps ahead of the block, 0 checks more than 10.0 ps behind it
    VIEWS TOP PASS: FF, 494 ports timed through the abstract and the models, none more than 1.0 ps ahead of the block, 0 checks more than 10.0 ps behind it
