@@ -75,8 +75,8 @@ are estimates.
 - Seven asynchronous-clear flops stay off the scan chains, each with its
   reason in the specification's Scan section.
 - A hold repair's own count (`RSZ-0032`) can be lower than the buffers it
-  inserts: in the clean runs the global-route repair inserted 207 and
-  reported 78 (record `runs/hold_cells.rst`).
+  inserts: since the second clean run the global-route repair has inserted
+  207 and reported 78 (record `runs/hold_cells.rst`).
 - Power and IR drop rest on the typical-only SRAM model and are estimates.
 
 ## Build and test
