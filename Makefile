@@ -5,8 +5,14 @@ BUILD_DIR   ?= build/$(DESIGN)
 STAMPS      := $(BUILD_DIR)/stamps
 LOGS        := $(BUILD_DIR)/logs
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
-SETUP       := flow/$(DESIGN)/setup.tcl
+# Each level has its own setup. A speed grade's setup reads the block's first and holds only what
+# differs, so the stamps hash the sections of both. The hook scripts are the block's at every level.
+BASE_SETUP  := flow/tarija_gpm/setup.tcl
+SETUP       := $(BASE_SETUP) $(filter-out $(BASE_SETUP),flow/$(DESIGN)/setup.tcl)
+HOOKS       := flow/tarija_gpm
 SIGNOFF     := signoff/$(DESIGN).toml
+# The top module, which every level keeps
+TOP         := tarija_gpm
 
 export DESIGN THREADS DESIGN_JSON BUILD_DIR
 export TMPDIR := /tmp
@@ -54,28 +60,28 @@ synth: $(BUILD_DIR)/1_synth.v
 
 # FLOORPLAN
 $(STAMPS)/floorplan: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,floorplan,$< $(COMMON_TCL) flow/scan.tcl flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/$(DESIGN)/pdn.tcl $(CONSTRAINTS),COMMON|FLOORPLAN|POWER GRID)
+	$(call stamp,floorplan,$< $(COMMON_TCL) flow/scan.tcl flow/floorplan.tcl $(HOOKS)/floorplan.tcl $(HOOKS)/pdn.tcl $(CONSTRAINTS),COMMON|FLOORPLAN|POWER GRID)
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call run,floorplan,$(OPENROAD) flow/floorplan.tcl)
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # PLACEMENT
 $(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,place,$< $(COMMON_TCL) flow/scan.tcl flow/place.tcl flow/$(DESIGN)/floorplan.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR)
+	$(call stamp,place,$< $(COMMON_TCL) flow/scan.tcl flow/place.tcl $(HOOKS)/floorplan.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR)
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 place: $(BUILD_DIR)/3_place.odb
 
 # CLOCK TREE
 $(STAMPS)/cts: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,cts,$< $(COMMON_TCL) flow/hold.tcl flow/cts.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE)
+	$(call stamp,cts,$< $(COMMON_TCL) flow/hold.tcl flow/cts.tcl $(HOOKS)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE)
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(OPENROAD) flow/cts.tcl)
 cts: $(BUILD_DIR)/4_cts.odb
 
 # ROUTING
 $(STAMPS)/grt: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,grt,$< $(COMMON_TCL) flow/hold.tcl flow/global_route.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE|ROUTING)
+	$(call stamp,grt,$< $(COMMON_TCL) flow/hold.tcl flow/global_route.tcl $(HOOKS)/clock.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR|CLOCK TREE|ROUTING)
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt
 	$(call run,grt,$(OPENROAD) flow/global_route.tcl)
 grt: $(BUILD_DIR)/5_1_grt.odb
@@ -96,7 +102,7 @@ final: $(BUILD_DIR)/6_final.odb
 $(STAMPS)/gds: $(BUILD_DIR)/6_final.odb FORCE
 	$(call stamp,gds,$(BUILD_DIR)/6_final.def flow/gds.py $(CELL_GDS),COMMON)
 $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds
-	$(call run,gds,$(KLAYOUT) -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$(DESIGN) \
+	$(call run,gds,$(KLAYOUT) -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$(TOP) \
 	  -rd in_def=$(BUILD_DIR)/6_final.def -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd out=$@)
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -169,7 +175,7 @@ views-top-selftest: views-top
 # ECO
 # A round of repair on the final database, written as 6_eco.odb beside it; sign-off and the views use it
 $(STAMPS)/eco: $(BUILD_DIR)/6_final.odb FORCE
-	$(call stamp,eco,$< $(COMMON_TCL) flow/hold.tcl flow/eco.tcl flow/routed.tcl flow/scan.tcl flow/$(DESIGN)/eco.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS),COMMON|ROUTING|ECO)
+	$(call stamp,eco,$< $(COMMON_TCL) flow/hold.tcl flow/eco.tcl flow/routed.tcl flow/scan.tcl $(HOOKS)/eco.tcl $(HOOKS)/clock.tcl $(CONSTRAINTS),COMMON|ROUTING|ECO)
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco
 	$(call run,eco,env ECO_START=6_final.odb $(OPENROAD) flow/eco.tcl)
 eco: $(BUILD_DIR)/6_eco.odb
@@ -177,7 +183,7 @@ eco: $(BUILD_DIR)/6_eco.odb
 $(STAMPS)/gds_eco: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,gds_eco,$(BUILD_DIR)/6_eco.def flow/gds.py $(CELL_GDS),COMMON)
 $(BUILD_DIR)/6_eco.gds: $(STAMPS)/gds_eco
-	$(call run,gds_eco,$(KLAYOUT) -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$(DESIGN) \
+	$(call run,gds_eco,$(KLAYOUT) -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$(TOP) \
 	  -rd in_def=$(BUILD_DIR)/6_eco.def -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd out=$@)
 gds-eco: $(BUILD_DIR)/6_eco.gds
 

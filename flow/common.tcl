@@ -3,6 +3,9 @@ set flow(build) $::env(BUILD_DIR)
 set flow(reports) $flow(build)/reports
 set flow(threads) $::env(THREADS)
 source $flow(root)/flow/$::env(DESIGN)/setup.tcl
+set flow(level) $::env(DESIGN)
+# The constraints take the core clock period from the level
+set ::env(CLK_PERIOD_PS) $flow(period_ps)
 file mkdir $flow(reports)
 
 set flow(lib_dir) $flow(platform)/lib/NLDM
@@ -90,6 +93,7 @@ proc read_constraints {} {
 # Cells added by repair and the tree join the supply nets before every save
 proc save_stage {name} {
   global flow
+  check_slvt_cap $name
   global_connect
   write_db $flow(build)/$name.odb
   write_sdc -no_timestamp $flow(build)/$name.sdc
@@ -111,11 +115,38 @@ proc report_stage {name} {
   set setup_tns [sta::format_time [sta::total_negative_slack_cmd max] 1]
   set hold_wns [sta::format_time [sta::worst_slack_cmd min] 1]
   lassign [placed_area] area util
-  set line "$name setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns area_um2 $area utilization_pct $util"
+  lassign [slvt_share] slvt cells
+  set slvt_pct [format %.2f [expr {100.0 * $slvt / $cells}]]
+  set line "$name setup_wns_ps $setup_wns setup_tns_ps $setup_tns hold_wns_ps $hold_wns area_um2 $area utilization_pct $util slvt_cells $slvt logic_cells $cells slvt_pct $slvt_pct"
   puts $line
   set out [open $flow(reports)/$name.summary w]
   puts $out $line
   close $out
+  check_slvt_cap $name
+}
+
+# A stage over the specification's SLVT cap stops before its database is written
+proc check_slvt_cap {name} {
+  global flow
+  lassign [slvt_share] slvt cells
+  set slvt_pct [expr {100.0 * $slvt / $cells}]
+  if {$slvt_pct > $flow(slvt_cap_pct)} {
+    error [format "%s: SLVT is %.2f%% of %d logic cells, over the cap of %s%%" $name $slvt_pct $cells $flow(slvt_cap_pct)]
+  }
+}
+
+# SLVT cells and all logic cells; fill, taps and decap aside, as the Vt mix check counts them
+proc slvt_share {} {
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(FILLER|TAPCELL|DECAP)} $name]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL $name]} { incr slvt }
+  }
+  return [list $slvt $cells]
 }
 
 # Standard cell and macro area over the core, fill and taps aside

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/hold.tcl
-source flow/$::env(DESIGN)/clock.tcl
+source $flow(scripts)/clock.tcl
 load_stage 3_place.odb
 set_flow_dont_use
 

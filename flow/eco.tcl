@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/hold.tcl
 source flow/routed.tcl
 source flow/scan.tcl
-source flow/$::env(DESIGN)/eco.tcl
+source $flow(scripts)/eco.tcl
 set start $::env(ECO_START)
 load_stage $start
 set_flow_dont_use
@@ -14,7 +14,7 @@ set_routing_layers -signal $flow(route_layers) -clock $flow(clock_layers)
 # PARASITICS
 # A round starts from sign-off's own extraction where there is one, then from the start stage's
 # extraction, else from the router's estimate
-set spef_dir build/signoff/$flow(design)/parasitics
+set spef_dir build/signoff/$flow(level)/parasitics
 set stage_spef $flow(build)/[file rootname $start].spef
 if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
   read_spef -corner ss $spef_dir/SS.spef
@@ -34,7 +34,7 @@ set touched [eco_edits]
 detailed_placement
 
 # Clock nets whose rule changed are routed again under the current rule
-source flow/$::env(DESIGN)/clock.tcl
+source $flow(scripts)/clock.tcl
 set touched [concat $touched [apply_clock_ndr]]
 
 # Nets whose pins were changed or moved lose their wires and are routed again

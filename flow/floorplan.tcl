@@ -12,8 +12,9 @@ set_layer_parasitics
 # SCAN FLOPS
 # Plain flops become their scan twins before the outline is sized, so the outline counts their area
 scan_swap scan_en
+slvt_flops $flow(slvt_flops)
 
-source flow/$flow(design)/floorplan.tcl
+source $flow(scripts)/floorplan.tcl
 floorplan_block
 
 # TAPS
@@ -22,7 +23,7 @@ tapcell -distance $flow(tap_distance) -tapcell_master TAPCELL_ASAP7_75t_$flow(vt
   -halo_width_x $flow(macro_halo) -halo_width_y $flow(macro_halo)
 
 # POWER GRID
-source flow/$flow(design)/pdn.tcl
+source $flow(scripts)/pdn.tcl
 
 check_setup -verbose > $flow(reports)/floorplan_check_setup.txt
 report_stage 2_floorplan

@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
-source flow/$::env(DESIGN)/floorplan.tcl
+source $flow(scripts)/floorplan.tcl
 load_stage 2_floorplan.odb
 set_flow_dont_use
 

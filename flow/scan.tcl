@@ -62,6 +62,29 @@ proc scan_swap {enable_port} {
   return $count
 }
 
+# Swap the scan flops whose names match one of the patterns to their SLVT twin, in place (same pins and outline)
+proc slvt_flops {patterns} {
+  set count 0
+  if {![llength $patterns]} { return 0 }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(SDFHx[0-9]+_ASAP7_75t_)L$} $master -> stem]} continue
+    set name [$inst getName]
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} { set hit 1; break }
+    }
+    if {!$hit} continue
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL"} { error "scan: no SLVT twin of $master" }
+    $inst swapMaster $twin
+    incr count
+  }
+  puts "scan: $count flops swapped to SLVT"
+  if {$count == 0} { error "scan: no flop matches the SLVT patterns $patterns" }
+  return $count
+}
+
 proc scan_flops {} {
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -4,6 +4,9 @@ package require json
 set flow(root) [pwd]
 set flow(build) $::env(BUILD_DIR)
 source $flow(root)/flow/$::env(DESIGN)/setup.tcl
+set flow(level) $::env(DESIGN)
+# The constraints take the core clock period from the level
+set ::env(CLK_PERIOD_PS) $flow(period_ps)
 file mkdir $flow(build)/reports
 
 set design [json::json2dict [read [open $::env(DESIGN_JSON)]]]

@@ -8,8 +8,8 @@ set_thread_count $flow(threads)
 # extracted parasitics decide, so they are read first.
 read_libraries {SS}
 read_db $::env(VIEW_DB)
-read_spef $views/$flow(design)_SS.spef
+read_spef $views/$flow(level)_SS.spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc -no_timestamp $views/$flow(design)_$mode.sdc
+write_sdc -no_timestamp $views/$flow(level)_$mode.sdc

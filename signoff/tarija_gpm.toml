@@ -10,13 +10,16 @@ synth = "build/tarija_gpm/1_synth.v"
 odb = "build/tarija_gpm/$layout.odb"
 gds = "build/tarija_gpm/$layout.gds"
 
+# Both modes read the core clock period of the level (the constraints' CLK_PERIOD_PS, in ps)
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "842" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CLK_PERIOD_PS = "842" }
 
 [[macro]]
 name = "fakeram_256x64"

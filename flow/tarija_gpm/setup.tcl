@@ -1,5 +1,7 @@
 # COMMON
 set flow(design) tarija_gpm
+# The hook scripts of the floorplan, power grid, clock tree and ECO, which every level of this block shares
+set flow(scripts) flow/tarija_gpm
 set flow(platform) $::env(FLOW_HOME)/platforms/asap7
 set flow(site) asap7sc7p5t
 set flow(macro_master) fakeram_256x64
@@ -33,12 +35,16 @@ set flow(pdn_pitch_top) 10.8
 
 # TIMING REPAIR
 set flow(setup_margin_ps) 5
+# The specification's SLVT cap in percent of logic cells; every stage's report counts against it
+set flow(slvt_cap_pct) 28
 set flow(hold_margin_ps) 10
 
 # PLACEMENT
 set flow(place_density) 0.62
 set flow(cell_pad) 1
 set flow(place_repair_timing) 1
+# Instance name patterns of flops that are placed in SLVT from the start (none at 842 ps)
+set flow(slvt_flops) {}
 set flow(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_ASAP7* SDF* ICG* DFFASRHQN* *SRAM*}
 set flow(scan_chains_core) 8
 set flow(scan_chains_ring) 1
@@ -72,3 +78,8 @@ set flow(clock_layers) M4-M7
 set flow(layer_adjust) {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.15 M7 0.15}
 set flow(fill_cells) {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
 
+# CLOCK CHECK
+# Mean clk arrival at the core flops, midway between early and late, of release 1.1's routed database
+# (make check-clock at SS and FF); every level keeps within the window of it
+set flow(clock_mean_ref_ps) {SS 255.3 FF 157.9}
+set flow(clock_mean_window_ps) 10
