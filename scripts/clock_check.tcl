@@ -5,6 +5,12 @@ proc clock_fail {message} {
   exit 1
 }
 
+# The corner: SS for the insertion cap and the port registers, which the specification sets at SS,
+# and SS or FF for the mean arrival against the released block's
+set corner SS
+if {[info exists ::env(CLOCK_CORNER)]} { set corner $::env(CLOCK_CORNER) }
+if {$corner ni {SS FF}} { clock_fail "corner $corner is neither SS nor FF" }
+
 # The specification's insertion-delay cap and port-register balance
 set insertion_cap_ps 350
 set spread_limit_ps 30
@@ -20,9 +26,32 @@ if {![regexp {^([0-9])_} [file tail $database] -> stage] || $stage < 4} {
   clock_fail "$database has no clock tree, the check starts at 4_cts.odb"
 }
 set_thread_count $flow(threads)
-read_libraries {SS}
+read_libraries [list $corner]
 read_db $database
 set_layer_parasitics
+
+# SPOILED TREE
+# For the check's own test: every clock buffer and inverter of the tree in SLVT, which moves the arrivals
+# (CLOCK_SPOIL=slvt_tree). The database on disk is not changed.
+if {[info exists ::env(CLOCK_SPOIL)]} {
+  if {$::env(CLOCK_SPOIL) ne "slvt_tree"} { clock_fail "unknown spoil $::env(CLOCK_SPOIL)" }
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^((?:BUF|INV)\w+_ASAP7_75t_)L$} $master -> stem]} continue
+    set clocked 0
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+    }
+    if {!$clocked} continue
+    set twin [[ord::get_db] findMaster ${stem}SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped
+  }
+  if {!$swapped} { clock_fail "the spoil found no clock buffer to swap" }
+  puts "clock: spoil slvt_tree, $swapped clock buffers and inverters swapped to SLVT"
+}
 
 # PARASITICS
 # The routed and filled block is extracted with the platform's rules, earlier stages are estimated from placement
@@ -48,7 +77,7 @@ if {$extracted} {
   estimate_parasitics -placement
 }
 sta::worst_slack_cmd max
-puts "clock: database $database, SS corner, parasitics [expr {$extracted ? {extracted} : {estimated from placement}}]"
+puts "clock: database $database, $corner corner, parasitics [expr {$extracted ? {extracted} : {estimated from placement}}]"
 
 # ARRIVALS
 # Earliest or latest propagated arrival of the rising edge of a clock at a pin, in ps; empty when it has none
@@ -135,9 +164,11 @@ set flop_late [lsort -real [lmap {name sink} $sinks {expr {[lindex $sink 0] eq "
 set last [expr {[llength $flop_late] - 1}]
 puts [format "clock: flop arrivals min %.1f, median %.1f, p95 %.1f, max %.1f ps" [lindex $flop_late 0] \
         [lindex $flop_late [expr {$last / 2}]] [lindex $flop_late [expr {int(0.95 * $last)}]] [lindex $flop_late end]]
-set verdict [expr {$worst_ps <= $insertion_cap_ps ? "PASS" : "FAIL"}]
-puts [format "clock: insertion delay %.1f ps, cap %s ps: %s" $worst_ps $insertion_cap_ps $verdict]
-if {$verdict ne "PASS"} { incr failures }
+if {$corner eq "SS"} {
+  set verdict [expr {$worst_ps <= $insertion_cap_ps ? "PASS" : "FAIL"}]
+  puts [format "clock: insertion delay %.1f ps, cap %s ps: %s" $worst_ps $insertion_cap_ps $verdict]
+  if {$verdict ne "PASS"} { incr failures }
+}
 
 # PORT REGISTERS
 # Arrivals midway between early and late, against the mean over every core flop, from which the port budgets count
@@ -176,8 +207,23 @@ puts [format "clock: %d port registers (%d capture, %d launch, %d both), mean fl
         [llength $offsets] [dict get $counted capture] [dict get $counted launch] [dict get $counted both] $flop_mean]
 puts [format "clock: port registers from %+.1f to %+.1f ps of the mean, worst %s" \
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $worst_name]
-set verdict [expr {$worst_offset <= $spread_limit_ps ? "PASS" : "FAIL"}]
-puts [format "clock: port register spread %.1f ps, limit %s ps: %s" $worst_offset $spread_limit_ps $verdict]
+if {$corner eq "SS"} {
+  set verdict [expr {$worst_offset <= $spread_limit_ps ? "PASS" : "FAIL"}]
+  puts [format "clock: port register spread %.1f ps, limit %s ps: %s" $worst_offset $spread_limit_ps $verdict]
+  if {$verdict ne "PASS"} { incr failures }
+}
+
+# MEAN ARRIVAL AGAINST THE RELEASED BLOCK
+# The core balances its tree and counts every port budget from the mean clk arrival at the block's
+# registers, so a level of the block keeps release 1.1's mean at each corner (the setup file's reference)
+set window_ps $flow(clock_mean_window_ps)
+if {[info exists ::env(CLOCK_MEAN_WINDOW_PS)]} { set window_ps $::env(CLOCK_MEAN_WINDOW_PS) }
+if {![dict exists $flow(clock_mean_ref_ps) $corner]} { clock_fail "the setup gives no reference mean arrival at $corner" }
+set reference [dict get $flow(clock_mean_ref_ps) $corner]
+set shift [expr {$flop_mean - $reference}]
+set verdict [expr {abs($shift) <= $window_ps ? "PASS" : "FAIL"}]
+puts [format "clock: mean flop arrival %.1f ps at %s, release 1.1 %.1f ps, difference %+.1f ps, limit %s ps: %s" \
+        $flop_mean $corner $reference $shift $window_ps $verdict]
 if {$verdict ne "PASS"} { incr failures }
 
 if {$failures} {

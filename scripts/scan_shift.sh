@@ -4,10 +4,10 @@ set -u
 cd "$(dirname "$0")/.."
 threads="${CHECK_THREADS:-4}"
 selftest=0
-out=build/checks/scan_shift
+out=${CHECK_DIR:-build/checks/${DESIGN:-tarija_gpm}}/scan_shift
 if [ "${1:-}" = "--selftest" ]; then
     selftest=1
-    out=build/checks/scan_shift_selftest
+    out=${CHECK_DIR:-build/checks/${DESIGN:-tarija_gpm}}/scan_shift_selftest
 fi
 
 fail() {
