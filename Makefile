@@ -29,7 +29,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff early ci-place \
+.PHONY: all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco stamp-test clean FORCE
 all: gds
 
@@ -235,18 +235,49 @@ stamp-test:
 ci:
 	scripts/ci.sh
 
-# The whole block, sign-off, then the project's own checks of what sign-off does not measure. The own checks
-# run whatever sign-off's verdict, and the target fails if either fails.
-signoff: gds-eco views
+# THE RELEASED ABSTRACT
+# Every level keeps release 1.1's outline and pins, so that the core's floorplan does not change
+RELEASED_LEF := views/tarija_gpm.lef
+check-lef: $(BUILD_DIR)/views/.done
+	python3 scripts/lef_pins.py $(RELEASED_LEF) $(BUILD_DIR)/views/$(DESIGN).lef
+
+check-lef-selftest:
+	python3 scripts/lef_pins.py --selftest $(RELEASED_LEF)
+
+# SIGN-OFF
+# One level: the block, sign-off, then the project's own checks of what sign-off does not measure. The own
+# checks run whatever sign-off's verdict, and the target fails if either fails. RECORD=1 renews the level's
+# rows of runs/signoff.csv; without it the record check holds the level to them. Sign-off runs of two levels
+# take turns (flock), since each rewrites runs/signoff.csv.
+RECORD ?=
+signoff-level: gds-eco views
 	@status=0; \
-	signoff run $(SIGNOFF) -j $(THREADS) -D layout=6_eco --record || status=1; \
+	flock build/.signoff.lock signoff run $(SIGNOFF) -j $(THREADS) -D layout=6_eco $(if $(RECORD),--record) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) -f scripts/checks.mk check-own || status=1; \
+	$(MAKE) check-lef check-lef-selftest || status=1; \
+	$(MAKE) views-top-selftest || status=1; \
+	exit $$status
+
+# Both levels side by side from the same RTL, each with its own build folder, then the checks of the RTL
+# itself (four-state reset, freeze check, lane token proof), which are the same for both levels
+LEVELS := tarija_gpm tarija_gpm_1300mhz
+signoff:
+	@mkdir -p build
+	@pids=""; for level in $(LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-level DESIGN=$$level BUILD_DIR=build/$$level > build/signoff-$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do echo "=== $$level (build/signoff-$$level.log)"; cat build/signoff-$$level.log; done; \
 	scripts/xcheck.sh || status=1; \
 	scripts/freeze_check.sh || status=1; \
 	scripts/token_proof.sh || status=1; \
-	$(MAKE) views-top-selftest || status=1; \
 	exit $$status
+
+# CI: the grade to its placed database and its early sign-off
+ci-place-grade:
+	$(MAKE) early check-floorplan DESIGN=tarija_gpm_1300mhz BUILD_DIR=build/tarija_gpm_1300mhz
 
 images: $(BUILD_DIR)/3_place.odb
 	@mkdir -p runs/img

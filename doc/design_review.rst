@@ -6,7 +6,10 @@ requirements and the plan, each looking for one class of failure: ordinary
 operation, limits and mode changes, and budgets. A second reading of the plan
 added cases 12 to 16. The clock structure that replaced the first tree was
 reviewed the same way by one reviewer who had no part in it, with the
-requirements, the plan and the tree stage's scripts (cases 17 to 21). Each row gives the failing case, the fix that the
+requirements, the plan and the tree stage's scripts (cases 17 to 21). The
+specification's section on the 1.30 GHz speed grade was reviewed in one pass
+against its budgets, with the requirements, the plan and release 1.1's
+records (cases 22 to 25). Each row gives the failing case, the fix that the
 specification now carries, and the test or run that shows it handled. Bench
 runs are named by their plusargs in design.json.
 
@@ -173,3 +176,48 @@ runs are named by their plusargs in design.json.
      - Kept. Insertion delay is within the cap, and only port registers must
        sit near the mean. Those are balanced after the tree.
      - project clock check (flop arrivals min, median, p95, max)
+   * - 22
+     - SLVT in the lanes' synthesis breaks the 28% cap: the four lanes hold
+       about 72,000 of 91,368 cells against a cap of 25,583.
+     - high
+     - The lanes are synthesized in LVT. SLVT goes first on the lane pipeline
+       flops, then into timing repair only, and every stage of the flow
+       counts SLVT against the cap and stops before writing its database when
+       it is over (``check_slvt_cap`` in ``flow/common.tcl``).
+     - the SLVT share on every stage line of the grade's runs (run record
+       Speed grade closure) and the Vt mix check of its sign-off; the speed
+       grade report sizes the budget
+   * - 23
+     - The grade's budget rested on 20 endpoints of an older database from a
+       ranking script; every endpoint under about +80 ps fails at 769 ps.
+     - high
+     - Release 1.1's routed database was timed at 769 ps with sign-off's
+       constraints and extracted parasitics before any build of the grade:
+       672 endpoints in 16 classes, worst -56.1 ps, 5,420 cells on their
+       paths (5.9%), which the levers can cover within the cap.
+     - run record Speed grade report (the project's script, its control at
+       842 ps giving sign-off's +16.9 ps, and sign-off's own slack check at
+       769 ps on the same database)
+   * - 24
+     - An SLVT clock tree moves the mean clk arrival, to which the core
+       balances its tree, about 30 ps earlier at SS and 10 ps at FF; sign-off
+       does not see it.
+     - high
+     - The tree stays in LVT at every level. The project's clock check
+       compares the mean flop arrival with release 1.1's (255.3 ps at SS,
+       157.9 ps at FF) and fails beyond 10 ps.
+     - project clock check at SS and FF in each level's sign-off; its
+       self-test fails on the released tree with every clock buffer in SLVT
+       (mean 226.2 ps at SS, 29.1 ps early)
+   * - 25
+     - ``res_ready`` to the result skid buffer (a load enable of fanout 51)
+       closes only with almost its whole path in SLVT: it needs 56.1 ps.
+     - medium
+     - The levers first. The RTL change is named in the specification (the
+       skid buffer takes a result whenever one arrives while the output
+       register is full, so that ``res_ready`` drives only the valid and
+       pointer flops) and is made only if the grade's runs show that the
+       class cannot close.
+     - run record Speed grade report (the class's paths) and run record
+       Speed grade closure (the class at each stage)
+

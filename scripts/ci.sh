@@ -1,5 +1,6 @@
 #!/bin/bash
-# Landing checks: lock, design and bench (with mutants and coverage), model, freeze check, lane token proof, flow to global placement, early sign-off, floorplan targets.
+# Landing checks: lock, design and bench (with mutants and coverage), model, freeze check, lane token proof, and for both
+# levels the flow to placement, early sign-off and floorplan targets (the two levels side by side).
 set -u
 cd "$(dirname "$0")/.."
 threads="${THREADS:-8}"
@@ -46,7 +47,26 @@ step xcheck scripts/xcheck.sh
 step xcheck_selftest scripts/xcheck.sh --selftest
 step token_proof scripts/token_proof.sh
 step token_proof_selftest scripts/token_proof.sh --selftest
-step place make ci-place THREADS="$threads"
+# Both levels to placement side by side, half the threads each
+half=$(( threads > 1 ? threads / 2 : 1 ))
+echo "=== place and place_grade"
+make ci-place THREADS="$half" >build/ci/place.log 2>&1 &
+place_pid=$!
+make ci-place-grade THREADS="$half" >build/ci/place_grade.log 2>&1 &
+grade_pid=$!
+for name in place place_grade; do
+  pid=$place_pid
+  [ "$name" = place_grade ] && pid=$grade_pid
+  if wait "$pid"; then
+    passed=$((passed + 1))
+    echo "ok: $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAILED: $name (last lines of build/ci/$name.log)"
+    tail -n 30 "build/ci/$name.log"
+  fi
+done
 
 echo
 [ -n "$failures" ] && echo "failed:$failures"
