@@ -176,8 +176,18 @@ views-top-selftest: views-top
 # A round of repair on the final database, written as 6_eco.odb beside it; sign-off and the views use it
 $(STAMPS)/eco: $(BUILD_DIR)/6_final.odb FORCE
 	$(call stamp,eco,$< $(COMMON_TCL) flow/hold.tcl flow/eco.tcl flow/routed.tcl flow/scan.tcl $(HOOKS)/eco.tcl $(HOOKS)/clock.tcl $(CONSTRAINTS),COMMON|ROUTING|ECO)
+# The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch.
+# The stage then runs again, with the nets of the pins named so far routed afresh, up to three times.
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco
-	$(call run,eco,env ECO_START=6_final.odb $(OPENROAD) flow/eco.tcl)
+	@mkdir -p $(LOGS); rm -f $(BUILD_DIR)/eco_access_pins.txt; \
+	for attempt in 1 2 3; do \
+	  echo "eco: running (attempt $$attempt)"; \
+	  if env ECO_START=6_final.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1; then exit 0; fi; \
+	  cp $(LOGS)/eco.log $(LOGS)/eco_attempt$$attempt.log; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/eco.log); \
+	  if [ -z "$$pins" ]; then tail -40 $(LOGS)/eco.log; echo "eco: failed, see $(LOGS)/eco.log"; exit 1; fi; \
+	  echo "eco: no access point on $$pins"; echo "$$pins" >> $(BUILD_DIR)/eco_access_pins.txt; \
+	done; echo "eco: failed after three attempts, see $(LOGS)/eco_attempt3.log"; exit 1
 eco: $(BUILD_DIR)/6_eco.odb
 
 $(STAMPS)/gds_eco: $(BUILD_DIR)/6_eco.odb FORCE

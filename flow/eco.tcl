@@ -37,6 +37,23 @@ detailed_placement
 source $flow(scripts)/clock.tcl
 set touched [concat $touched [apply_clock_ndr]]
 
+# Pins that an earlier attempt of this stage could not reach (DRT-1231, on nets that the edits did not
+# touch): their nets lose their wires too, and the router finds new access to them
+set access_file $flow(build)/eco_access_pins.txt
+if {[file exists $access_file]} {
+  set in [open $access_file]
+  foreach name [split [string trim [read $in]] \n] {
+    set cut [string last / $name]
+    set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$cut - 1}]]]
+    if {$inst eq "NULL"} { error "eco: no instance for the unreachable pin $name" }
+    set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
+    if {$net eq "NULL"} { error "eco: the unreachable pin $name is on no net" }
+    puts "eco: net [$net getName] of the unreachable pin $name is routed again"
+    lappend touched $net
+  }
+  close $in
+}
+
 # Nets whose pins were changed or moved lose their wires and are routed again
 foreach net $touched {
   set wire [$net getWire]
