@@ -257,12 +257,12 @@ check-lef-selftest:
 # SIGN-OFF
 # One level: the block, sign-off, then the project's own checks of what sign-off does not measure. The own
 # checks run whatever sign-off's verdict, and the target fails if either fails. RECORD=1 renews the level's
-# rows of runs/signoff.csv; without it the record check holds the level to them. Sign-off runs of two levels
-# take turns (flock), since each rewrites runs/signoff.csv.
+# rows of runs/signoff.csv, and recording runs of two levels then take turns (flock), since each rewrites the
+# file; without it the record check holds the level to its rows.
 RECORD ?=
 signoff-level: gds-eco views
 	@status=0; \
-	flock build/.signoff.lock signoff run $(SIGNOFF) -j $(THREADS) -D layout=6_eco $(if $(RECORD),--record) || status=1; \
+	$(if $(RECORD),flock build/.signoff.lock) signoff run $(SIGNOFF) -j $(THREADS) -D layout=6_eco $(if $(RECORD),--record) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) -f scripts/checks.mk check-own || status=1; \
 	$(MAKE) check-lef check-lef-selftest || status=1; \

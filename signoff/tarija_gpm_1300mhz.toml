@@ -148,3 +148,8 @@ name = "scan_mode"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# POWER
+# The sustained workload of the bench, with clk at the grade's period (the bench reads +period_ns)
+[power]
+workload = "test=workload +period_ns=0.769"

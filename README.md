@@ -89,19 +89,29 @@ It runs, through `scripts/ci.sh`: the lock comparison; the design, the
 testbench, coverage and mutants through `signoff`; the reference model's
 checks; the testbench's freeze check on RTL; the four-state reset simulation
 and its self-test; the lane token proof and its self-test; and the flow
-through global placement with the placement gate, the floorplan check, their
-self-tests and the early sign-off. It ends
+through placement with the placement gate, the floorplan check, their
+self-tests and the early sign-off, for `tarija_gpm` and, side by side, for the
+speed grade `tarija_gpm_1300mhz` (its placed database, early sign-off and
+floorplan check). It ends
 with a line `N passed, N failed`. The freeze check's own fault
 (`late_lane_hold`) is planted by the whole `signoff` run.
 
-`make signoff` rebuilds the block from synthesis to GDS, including the ECO
-round, writes the hand-off views (GDS, LEF, late and early Liberty at SS and
-FF, netlist, SPEF, SDC), runs the whole `signoff` configuration and then the project's own
-checks (`make -f scripts/checks.mk check-own`: scan shift through every chain,
-clock insertion delay and port-register spread, Vt mix; then the four-state
-reset simulation, the freeze check, the lane token proof, and the views at
-an integrating level with their self-test). On 8 threads it took 1 h 37 min
-to 1 h 45 min in the project's clean runs (record `runs/clean_run.rst`), and
+`make signoff` builds and signs off both levels side by side from the same
+RTL, each in its own build folder (`build/tarija_gpm/` and
+`build/tarija_gpm_1300mhz/`): synthesis to GDS including the ECO round, the
+hand-off views (GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF,
+SDC), the whole `signoff` configuration of the level, and then the level's
+own checks (`make -f scripts/checks.mk check-own`: scan shift through every
+chain, clock insertion delay, port-register spread and the mean clock arrival
+against release 1.1's at SS and FF, Vt mix; the floorplan check; the LEF pin
+check against release 1.1's abstract; the views at an integrating level with
+their self-test). Then it runs the checks of the RTL itself, which are the
+same for both levels: the four-state reset simulation, the freeze check and
+the lane token proof. `RECORD=1` renews the levels' rows of
+`runs/signoff.csv`; without it sign-off's `record` check holds each level to
+them. One level alone: `make signoff-level DESIGN=tarija_gpm_1300mhz`. For
+`tarija_gpm` alone, on 8 threads, a clean build took 1 h 37 min to
+1 h 45 min in the project's clean runs (record `runs/clean_run.rst`), and
 one rebuild outside these records took 3 h 26 min on a machine of the same
 kind.
 
@@ -124,10 +134,10 @@ made at run time under `build/`.
 | `formal/` | the lane token proof: its SymbiYosys script and the harness bound into every lane |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated case sets, the hand-worked results and the patch of the sign-off fault |
-| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own (`flow.sdc`) |
-| `flow/` | the Tcl flow library, and the block's setup, floorplan, clock, power grid and ECO files |
+| `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own (`flow.sdc`); the core clock period comes from the level (`CLK_PERIOD_PS`) |
+| `flow/` | the Tcl flow library, the block's setup, floorplan, clock, power grid and ECO files (`flow/tarija_gpm/`), and the speed grade's setup, which holds only what differs (`flow/tarija_gpm_1300mhz/`) |
 | `scripts/` | landing checks and the project's own sign-off scripts |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, model notes |
 | `views/` | the hand-off abstract and the late and early timing models at SS and FF, written by `make views` |
 | `runs/` | the run table, run records and layout pictures |
