@@ -13,3 +13,17 @@ tarija_gpm,setup_slack_ns,0.016906
 tarija_gpm,synth_cells,88409
 tarija_gpm,timed_endpoints,38654
 tarija_gpm,wire_length_um,469581
+tarija_gpm_1300mhz,bench_cu32_cycles,7186
+tarija_gpm_1300mhz,cell_area_um2,11774.1
+tarija_gpm_1300mhz,core_area_um2,32000.2
+tarija_gpm_1300mhz,die_area_um2,33654.1
+tarija_gpm_1300mhz,excepted_endpoints,2077
+tarija_gpm_1300mhz,exceptions,13
+tarija_gpm_1300mhz,hold_slack_ns,0.005377
+tarija_gpm_1300mhz,max_delays_ns,15.769
+tarija_gpm_1300mhz,period_ns,0.769
+tarija_gpm_1300mhz,power_mw,76.5322
+tarija_gpm_1300mhz,setup_slack_ns,0.006679
+tarija_gpm_1300mhz,synth_cells,88409
+tarija_gpm_1300mhz,timed_endpoints,38670
+tarija_gpm_1300mhz,wire_length_um,469196

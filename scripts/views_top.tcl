@@ -5,8 +5,8 @@ set library_max $::env(VIEWS_LIB_MAX)
 set library_min $::env(VIEWS_LIB_MIN)
 set block_result $::env(VIEWS_BLOCK)
 set work $::env(VIEWS_WORK)
-set limits $flow(root)/signoff/$flow(design).limits.toml
-set configuration $flow(root)/signoff/$flow(design).toml
+set limits $flow(root)/signoff/$flow(level).limits.toml
+set configuration $flow(root)/signoff/$flow(level).toml
 # Liberty's rounding may leave a model up to 1 ps ahead of the block; more fails. A model more than
 # 10 ps behind the block is listed.
 set optimism_ps 1.0
