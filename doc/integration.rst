@@ -3,7 +3,8 @@ Tarija-GPM integration notes
 
 Tarija-GPM is a hard block of the encoder core, one flat ASAP7 macro named
 ``tarija_gpm`` with its own clock tree, power grid and scan chains. The core
-sees it through four valid/ready streams on ``clk`` (842 ps), a byte-serial
+sees it through four valid/ready streams on ``clk`` (842 ps, or 769 ps for
+the speed grade of the section Speed grade at 1.30 GHz), a byte-serial
 register ring on ``ring_clk`` (10 ns), two asynchronous resets and nine scan
 chains. The ports and transfer rules are specified in the Tarija-GPM
 interface document, and the function in the Tarija-GPM specification. These
@@ -253,6 +254,91 @@ The scan ports have the functional mode's budget of half a core cycle, and
 ``scan_in[8]`` and ``scan_out[8]``, on the ring's chain, the ring's. The
 shift mode's own budget (4 ns) is not compared here. The models hold the
 functional mode only.
+
+Speed grade at 1.30 GHz
+-----------------------
+
+``tarija_gpm_1300mhz`` is the same block closed at 769 ps for cores binned
+at 1.30 GHz: the same RTL, ports, transfer rules, outline, pins, SRAM
+placement and power grid, and the module name ``tarija_gpm``. It drops into
+the floorplan of release 1.1 unchanged: its abstract
+``views/tarija_gpm_1300mhz.lef`` has release 1.1's outline and pins (the
+project's LEF pin check). Its views carry the level's name
+(``tarija_gpm_1300mhz_SS_max.lib`` and so on, built into
+``build/tarija_gpm_1300mhz/views/``), and their cell is ``tarija_gpm``, so a
+core reads one grade's models or the other's, not both. Every figure in this
+section is from the release run of 1.2 (run record The clean run, Release
+1.2).
+
+Clock latency. The port budgets are release 1.1's in picoseconds and count
+from the mean ``clk`` arrival, which the grade keeps within 10 ps of release
+1.1's, so the core's tree needs no change:
+
+============================================= ========= ========= =========
+arrival after the pin, with the               SS        TT        FF
+specification's driver on the pin (ps)
+============================================= ========= ========= =========
+``clk``, mean over the block's registers      251.7     189.7     155.7
+``clk``, release 1.1                          255.3     192.3     157.9
+``ring_clk``, mean over the block's registers 119.3     89.2      72.7
+============================================= ========= ========= =========
+
+The means are sign-off's. The project's clock check gives the mean flop
+arrival, midway between early and late, as 251.7 ps at SS and 155.7 ps at FF,
+3.6 and 2.2 ps before release 1.1's. At SS the latest register is clocked
+290.3 ps after the ``clk`` pin and the latest SRAM clock pin 244.9 ps, and
+the port registers lie within 14.4 ps of the mean. The models' clock tree
+arcs on ``clk`` are 152.7 and 269.1 ps at SS and 98.3 and 174.9 ps at FF.
+
+Port timing. The budgets of the section Port timing hold unchanged; only the
+period is shorter, so every setup margin is about 73 ps smaller. The models
+bound the block as release 1.1's do (``make views-top`` on the grade):
+
+====================== ========== =========== ========== ===========
+model minus block (ps) SS largest SS smallest FF largest FF smallest
+====================== ========== =========== ========== ===========
+inputs, setup          +0.53      -0.44       +0.48      -0.47
+inputs, hold           +0.10      -0.09       +0.09      -0.09
+outputs, setup         +0.05      -0.04       +0.05      -0.05
+outputs, hold          +0.05      -0.05       +0.05      -0.05
+====================== ========== =========== ========== ===========
+
+=============================== ======== ======== ======== ========
+worst port slack (ps)           block SS model SS block FF model FF
+=============================== ======== ======== ======== ========
+reference stream inputs, setup  52.20    52.18    156.92   156.95
+reference stream inputs, hold   48.65    48.67    14.02    14.08
+reference stream outputs, setup 74.87    74.86    163.68   163.73
+reference stream outputs, hold  167.95   167.92   96.64    96.63
+original stream inputs, setup   95.63    95.60    223.59   223.60
+original stream inputs, hold    58.84    58.92    21.25    21.28
+original stream outputs, setup  176.10   176.06   266.42   266.43
+original stream outputs, hold   143.16   143.12   77.00    77.03
+job port inputs, setup          82.44    82.46    201.46   201.50
+job port inputs, hold           28.01    28.06    6.16     6.22
+job port outputs, setup         217.04   217.06   308.60   308.63
+job port outputs, hold          144.22   144.22   74.83    74.83
+result port inputs, setup       27.40    27.38    155.48   155.57
+result port inputs, hold        81.26    81.22    49.33    49.36
+result port outputs, setup      87.57    87.56    234.74   234.73
+result port outputs, hold       96.82    96.82    45.15    45.13
+ring inputs, setup              5633.03  5633.56  5790.25  5790.31
+ring inputs, hold               34.76    34.78    13.59    13.59
+ring outputs, setup             5785.02  5785.06  5871.60  5871.63
+ring outputs, hold              103.48   103.52   48.91    48.93
+scan inputs, setup              128.13   128.08   208.79   208.77
+scan inputs, hold               5.38     5.42     5.50     5.53
+scan outputs, setup             54.76    54.76    175.13   175.13
+scan outputs, hold              118.05   118.02   58.20    58.23
+=============================== ======== ======== ======== ========
+
+Power and Vt. The grade draws 76.5 mW at TT on the sustained workload with
+``clk`` at 769 ps (release 1.1: 67.8 mW at 842 ps), of which the SRAMs take
+29.0 mW and the clock buffers and gates 8.1 mW (sign-off's power figures),
+and its static drop is 0.77% (5.36 mV) at the worst rail; both are estimates
+on the typical-only SRAM model. 7,001 of its 93,216 logic cells are SLVT
+(7.51%, against the cap of 28%): the 6,012 lane pipeline flops and the cells
+that timing repair chose. The clock tree is LVT, as in release 1.1.
 
 Streams
 -------

@@ -649,3 +649,38 @@ arrival of 277.6 ps, and port registers within 16.9 ps of the mean. Both
 figures count the clock port's driving cell, about 36 ps at SS, which the
 specification's 350 ps cap includes. The ring clock has a tree of its own from
 its pin, and its registers are not part of the cap.
+
+Speed grade at 1.30 GHz
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has a second level, ``tarija_gpm_1300mhz``, for encoder cores
+binned at 1.30 GHz. It is built from the same RTL, testbench and cases as
+``tarija_gpm``, its top module is ``tarija_gpm``, and only its clocking and
+Vt mix differ.
+
+* ``clk`` is 769 ps, timed as above: SS (0.63 V, 100 C) with 5% OCV and 25 ps
+  of uncertainty for setup, FF with 8 ps for hold. ``ring_clk`` and the shift
+  mode stay at 10 ns. The constraints are the same files: each level gives
+  the core period as ``CLK_PERIOD_PS``, and the scan ports' functional budget
+  stays half a core cycle (384.5 ps).
+* The port budgets are unchanged in picoseconds (job and result 340,
+  original 380, reference 460, ring 4,000), so the grade drops into the same
+  core.
+* Outline, pins, SRAM placement and orientation and the power grid are
+  ``tarija_gpm``'s, and so is the abstract (the project's LEF pin check
+  compares them).
+* Insertion delay at most 350 ps at SS with the SRAM clock pins, port
+  registers within 30 ps of the mean arrival, and the mean ``clk`` arrival at
+  the core flops (midway between early and late) within 10 ps of release
+  1.1's: 255.3 ps at SS and 157.9 ps at FF. The tree therefore stays in LVT;
+  with every clock buffer in SLVT the mean moves 29.1 ps earlier at SS.
+* Vt: the lanes are synthesized in LVT. The lane pipeline flops (6,012 scan
+  flops) are SLVT from the floorplan on, and timing repair may choose SLVT;
+  every stage of the flow counts SLVT against the cap of 28% of cells.
+* Throughput stays 7,186 cycles for a 32x32 CU, 5.53 us at 769 ps.
+
+Release 1.1's routed database timed at 769 ps fails 672 endpoints by at most
+56.1 ps, on ``res_ready`` to the result skid buffer; the lane filter sums
+follow at 51 ps (run record Speed grade report). The SLVT flops and SLVT in
+repair close every class without an RTL change (run record Speed grade
+closure).

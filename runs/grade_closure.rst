@@ -67,3 +67,77 @@ The SLVT flops take 96 endpoints off the repair's list and halve its Vt
 swaps, and leave global route 4.7 ps better; the worst path before repair
 is in both runs a weighted sum (``wgt5`` to ``wsum6``), whose placement
 differs between the runs. Both stay far under the 28% cap.
+
+Run 1, continued: routing, ECO and sign-off
+-------------------------------------------
+
+Detailed routing ended with no violation, at -8.4 ps setup and -6.5 ps hold
+in the flow's own estimate. The ECO round (repair on the routed database,
+``flow/eco.tcl``) started from the final stage's extraction::
+
+    eco_before setup_wns_ps -8.4 setup_tns_ps -8.4 hold_wns_ps -6.5 ... slvt_pct 7.54
+    [INFO RSZ-0094] Found 3 endpoints with setup violations.
+    [INFO RSZ-0046] Found 307 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 318 hold buffers.
+    eco: 381 cells added or resized, 690 nets to route again
+
+Its first attempt failed in detailed routing, a failed run of this record::
+
+    [ERROR DRT-1231] Pin g_lane\[2\].u_lane.orgw2\[16\]$_DFF_P_/SE does not have access point
+    Error: eco.tcl, 46 DRT-1231
+
+The pin is a scan enable of a lane flop that the ECO did not touch; a hold
+buffer legalized beside it. The ECO stage now runs again when this happens,
+with the nets of the named pins routed afresh (commit 36fb5e8, ``make``
+runs up to three attempts). The second attempt, with the same edits::
+
+    eco: net net7218 of the unreachable pin g_lane\[2\].u_lane.orgw2\[16\]$_DFF_P_/SE is routed again
+    [INFO DRT-0199]   Number of violations = 0.
+    eco setup_wns_ps 73.6 setup_tns_ps 0.0 hold_wns_ps -28.0 area_um2 17392.0 utilization_pct 54.8 slvt_cells 7001 logic_cells 93216 slvt_pct 7.51
+
+(The ECO's own closing line is from global-route parasitics and is not a
+timing figure.) ``make signoff-level DESIGN=tarija_gpm_1300mhz RECORD=1`` on
+that database (commit 36fb5e8 with the views uncommitted)::
+
+    PASS  slack        45 of 45 items passed, 162 s
+    PASS  clocks       16 of 16 items passed, 460 s
+    FAIL  power        3 of 4 items passed, 402 s
+          fail period/clk: the workload test=workload runs clk at 0.842 ns, and the mode func signs it off at 0.769 ns; pass the bench that period in power.workload
+    figures: ... period_ns=0.769 setup_slack_ns=0.006679 hold_slack_ns=0.005377 ...
+    SIGNOFF FAIL tarija_gpm_1300mhz (not signed off): 27 passed; failed: power, ir, rebuilt; not applicable: frozen, antenna, levels, record
+
+``rebuilt`` failed because the grade's views were not yet committed, and
+``power`` and ``ir`` because the workload ran at the bench's default period.
+The configuration now runs the workload with ``+period_ns=0.769``, and
+``signoff run signoff/tarija_gpm_1300mhz.toml --only power,ir,rebuilt
+--record`` on the same database passed all three (power 76.5 mW, drop
+0.77%). The project's checks in the same run passed: clock check at SS and
+FF, Vt mix 7.51%, scan shift through nine chains, floorplan check, LEF pin
+check and its self-test, the views at an integrating level (494 ports
+within 0.53 ps at both corners) and their self-test.
+
+===================================== ============== ==============
+figure                                release 1.1    grade, run 1
+                                      at 842 ps      at 769 ps
+===================================== ============== ==============
+setup slack at SS, sign-off (ps)      +16.9          +6.7
+hold slack at FF, sign-off (ps)       +10.0          +5.4
+worst class at 769 ps (ps)            -56.1          met
+placed cells                          91,368         93,216
+SLVT share                            0.39%          7.51%
+latest flop / SRAM clock (ps, SS)     296.5 / 241.2  290.3 / 244.9
+mean flop arrival SS / FF (ps)        255.3 / 157.9  251.7 / 155.7
+port register spread (ps)             16.9           14.4
+clock-pin slew at TT (ps)             51.6           58.3
+power at TT (mW)                      67.8           76.5
+===================================== ============== ==============
+
+The third lever, placement of the lane sums, was not needed, and the RTL
+is release 1.1's: no class of the speed grade report was left failing by
+the first two levers.
+
+Layout picture: ``runs/img/grade_route.png`` (``flow/image.tcl`` on this
+run's ``6_eco.odb``).
+
+.. image:: img/grade_route.png
+   :width: 600

@@ -23,3 +23,11 @@ release_1_1,4_cts,4.6,0.0,9.5,,,17161.0
 release_1_1,5_1_grt,-2.2,-2.9,3.9,0,,17191.4
 release_1_1,6_final,-5.7,-5.7,-0.5,0,,17191.4
 release_1_1,6_eco,16.9,0.0,10.0,0,0,17211.1
+grade_noslvt_flops,3_place,5.2,0.0,-3.9,,,16852.0
+grade_noslvt_flops,4_cts,3.7,0.0,9.8,,,17287.8
+grade_noslvt_flops,5_1_grt,-9.8,-26.7,3.3,0,,17325.6
+grade_run1,3_place,6.0,0.0,-3.8,,,16798.6
+grade_run1,4_cts,3.0,0.0,8.7,,,17333.8
+grade_run1,5_1_grt,-5.1,-13.8,0.6,0,,17356.7
+grade_run1,6_final,-8.4,-8.4,-6.5,0,,17356.7
+grade_run1,6_eco,6.7,0.0,5.4,0,0,17392.0

@@ -6,7 +6,9 @@ by a 5x5 integer search, then the eight half-sample and the eight quarter-sample
 neighbours of the best, and costs every candidate as the exact weighted SAD of
 the partition against its 8-tap interpolated prediction. It is one flat ASAP7
 block, `tarija_gpm`, clocked at 842 ps (1.188 GHz), with eight 256x64 SRAMs and
-four candidate lanes.
+four candidate lanes. Its speed grade `tarija_gpm_1300mhz` is the same block,
+RTL, outline and pins closed at 769 ps (1.30 GHz), for cores binned at that
+clock.
 
 <img src="runs/img/route.png" width="600" alt="routed tarija_gpm">
 
@@ -30,33 +32,36 @@ carries no tags, so this table is the record of releases.
 
 ## Targets and results
 
-Figures come from the release run, `make signoff` from an empty build at
-commit 4796abc (record `runs/clean_run.rst`). Sign-off figures are in
+Figures of `tarija_gpm` come from release 1.1's run, `make signoff` from an
+empty build at commit 4796abc, and figures of the speed grade
+`tarija_gpm_1300mhz` from release 1.2's run (record `runs/clean_run.rst`);
+the grade's column gives its target where it differs. Sign-off figures are in
 `runs/signoff.csv`.
 
-| target | specification | measured | status |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 842 ps, slack at least 0 | +16.9 ps worst, both modes | met |
-| hold at FF | slack at least 0 | +10.0 ps worst, both modes | met |
-| clock insertion delay at SS, SRAM clock pins included | at most 350 ps | 296.5 ps latest flop, SRAMs 241.2 ps (`check-clock`) | met |
-| port registers against the mean arrival | within 30 ps (sign-off: 42.1 ps) | 16.9 ps (`check-clock`) | met |
-| clock-pin slew at TT | at most 60 ps | 51.6 ps worst on 9,124 register clock pins (sign-off `clocks`) | met |
-| throughput, 32x32 CU, both partitions | at most 7,500 cycles | 7,186 cycles (bench `test=workload`) | met |
-| bit-exact results under back-pressure and stream gaps | every result | 12 of 12 bench runs on RTL, synthesized and final netlists | met |
-| pipeline frozen after a hold request | within two cycles | gates closed and registers unchanged in 12 of 12 RTL bench runs (`scripts/freeze_check.sh`), not checked on netlists | met |
-| placed cells | about 90,000 at four lanes | 91,368 placed, 88,409 synthesized | met |
-| outline | at most 33,655 um2, about 2:1 | die 255.42 x 131.76 um (33,654 um2) | met |
-| pin edges, SRAM placement and orientation | the specification's floorplan | as specified (`check-floorplan`) | met |
-| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | met |
-| Vt mix | SLVT at most 28% of cells | 0.39% (`check-vt`) | met |
-| static IR drop per rail | at most 3%, SRAMs at 3 mW or more | 0.70% (4.9 mV), VDD | met (estimate) |
-| power, sustained workload | none | 67.8 mW at TT | estimate |
-| DRC, LVS | no marker beyond a stock block's | none beyond stock; LVS 7 of 7 items | met |
-| equivalence, crossings, structure, electrical | pass | pass | met |
-| scan | nine chains, full scan | nine chains, 9,117 flops, shift cleanly (`check-scan-shift`); 7 asynchronous-clear flops off the chains with their reasons in the specification's Scan section | met with listed reasons |
-| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 19 of 20; lines 98.4%, branches 97.5%; survivor 91 changes no output in the functional mode (`scripts/token_proof.sh`; record `runs/mutant_91.rst`) | met |
-| hand-off views | LEF and Liberty equal to what the flow builds | `rebuilt` 5 of 5 | met |
-| timing models against the block | no port check more than 1 ps optimistic | within 0.45 ps of the block on all 494 budgeted ports at SS and FF (`make views-top`) | met |
+| target | specification | `tarija_gpm`, measured | `tarija_gpm_1300mhz`, measured | status |
+|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 842 ps (grade: 769 ps), slack at least 0 | +16.9 ps worst, both modes | +6.7 ps worst, both modes | met |
+| hold at FF | slack at least 0 | +10.0 ps worst, both modes | +5.4 ps worst, both modes | met |
+| clock insertion delay at SS, SRAM clock pins included | at most 350 ps | 296.5 ps latest flop, SRAMs 241.2 ps (`check-clock`) | 290.3 ps, SRAMs 244.9 ps (`check-clock`) | met |
+| port registers against the mean arrival | within 30 ps (sign-off: 42.1 ps) | 16.9 ps (`check-clock`) | 14.4 ps (`check-clock`) | met |
+| mean `clk` arrival against release 1.1's | grade: within 10 ps at SS and FF | 255.3 ps at SS, 157.9 ps at FF (the reference) | 251.7 ps (-3.6) at SS, 155.7 ps (-2.2) at FF (`check-clock`) | met |
+| clock-pin slew at TT | at most 60 ps | 51.6 ps worst on 9,124 register clock pins (sign-off `clocks`) | 58.3 ps worst (sign-off `clocks`) | met |
+| throughput, 32x32 CU, both partitions | at most 7,500 cycles | 7,186 cycles (bench `test=workload`) | the same RTL: 7,186 cycles, 5.53 us | met |
+| bit-exact results under back-pressure and stream gaps | every result | 12 of 12 bench runs on RTL, synthesized and final netlists | 12 of 12 on RTL, synthesized and final netlists | met |
+| pipeline frozen after a hold request | within two cycles | gates closed and registers unchanged in 12 of 12 RTL bench runs (`scripts/freeze_check.sh`), not checked on netlists | the same RTL check | met |
+| placed cells | about 90,000 at four lanes | 91,368 placed, 88,409 synthesized | 93,216 placed, 88,409 synthesized | met |
+| outline | at most 33,655 um2, about 2:1; grade: release 1.1's | die 255.42 x 131.76 um (33,654 um2) | the same die; LEF equal to release 1.1's (`check-lef`) | met |
+| pin edges, SRAM placement and orientation | the specification's floorplan | as specified (`check-floorplan`) | as specified (`check-floorplan`) | met |
+| routing layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 | signals on M2 to M7 | met |
+| Vt mix | SLVT at most 28% of cells | 0.39% (`check-vt`) | 7.51% (`check-vt`) | met |
+| static IR drop per rail | at most 3%, SRAMs at 3 mW or more | 0.70% (4.9 mV), VDD | 0.77% (5.4 mV) | met (estimate) |
+| power, sustained workload | none | 67.8 mW at TT | 76.5 mW at TT | estimate |
+| DRC, LVS | no marker beyond a stock block's | none beyond stock; LVS 7 of 7 items | none beyond stock; LVS 7 of 7 items | met |
+| equivalence, crossings, structure, electrical | pass | pass | pass | met |
+| scan | nine chains, full scan | nine chains, 9,117 flops, shift cleanly (`check-scan-shift`); 7 asynchronous-clear flops off the chains with their reasons in the specification's Scan section | the same chains, shift cleanly (`check-scan-shift`) | met with listed reasons |
+| mutants, coverage | 26 of 30 and 14 of 20; 90% | 30 of 30 and 19 of 20; lines 98.4%, branches 97.5%; survivor 91 changes no output in the functional mode (`scripts/token_proof.sh`; record `runs/mutant_91.rst`) | the same RTL and bench: 30 of 30 and 19 of 20 | met |
+| hand-off views | LEF and Liberty equal to what the flow builds | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | met |
+| timing models against the block | no port check more than 1 ps optimistic | within 0.45 ps of the block on all 494 budgeted ports at SS and FF (`make views-top`) | within 0.53 ps on all 494 at SS and FF | met |
 
 Figures that pass through the SRAMs rest on its typical-only Liberty view and
 are estimates.
