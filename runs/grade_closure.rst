@@ -141,3 +141,23 @@ run's ``6_eco.odb``).
 
 .. image:: img/grade_route.png
    :width: 600
+
+Clock check against a shifted tree
+----------------------------------
+
+``make -f scripts/checks.mk check-clock-selftest DESIGN=tarija_gpm_1300mhz``
+on run 1's ``6_eco.odb`` (commit 63e0beb). The self-test reads the same
+database with every clock buffer and inverter of the tree swapped to SLVT in
+the session, which is the tree that the specification forbids; the mean
+arrival moves 32.3 ps earlier at SS and the check fails, and it passes again
+with a window of 100 ps::
+
+    clock: mean flop arrival 251.7 ps at SS, release 1.1 255.3 ps, difference -3.6 ps, limit 10 ps: PASS
+    clock: spoil slvt_tree, 260 clock buffers and inverters swapped to SLVT
+    clock: mean flop arrival 223.0 ps at SS, release 1.1 255.3 ps, difference -32.3 ps, limit 10 ps: FAIL
+    CLOCK CHECK FAIL
+    CLOCK CHECK SELFTEST PASS: a 1 ps cap, a 0 ps spread limit and a tree shifted by SLVT buffers fail, wide limits pass
+
+On release 1.1's database the same spoil gave 226.2 ps against 255.3 ps
+(-29.1 ps) at SS. The self-test runs at SS only; ``make signoff`` runs the
+check itself at SS and FF, not its self-test.

@@ -83,6 +83,19 @@ are estimates.
   inserts: since the second clean run the global-route repair has inserted
   207 and reported 78 (record `runs/hold_cells.rst`).
 - Power and IR drop rest on the typical-only SRAM model and are estimates.
+- The speed grade closes with thin margins: setup +6.7 ps, hold +5.4 ps,
+  and 58.3 ps of clock-pin slew at TT against 60 ps (record
+  `runs/grade_closure.rst`).
+- The grade's ECO stage needs two attempts: the first stops in detailed
+  routing on a scan-enable pin without access point (DRT-1231), and the
+  stage then runs again with that pin's net routed afresh. Each attempt
+  repeats the repair, so a clean build spends about ten more minutes there.
+- The four-state reset simulation, the freeze check and the lane token proof
+  read the RTL and the bench, not a level's netlist, so `make signoff` runs
+  them once for both levels.
+- The locked limits of both levels have no functional port-budget rows for
+  `clk`, the resets and the scan ports; each level's configuration adds them
+  with the specification's driver and load.
 
 ## Build and test
 
