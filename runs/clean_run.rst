@@ -17,6 +17,8 @@ second clean run 1dd742f   1 h 37 min   SIGNOFF FAIL: rebuilt only; own scripts
 sign-off again   4e5d58f   about 35 min SIGNOFF PASS (30 passed); own scripts pass
 rebuild          17ff01f   1 h 38 min   SIGNOFF PASS (30 passed); own scripts pass
 release 1.1      4796abc   1 h 45 min   SIGNOFF PASS (30 passed); own scripts pass
+release 1.2      aaff1a6   2 h 12 min   both levels SIGNOFF PASS (31 passed each);
+                                        own scripts pass
 ================ ========= ============ =========================================
 
 First clean run
@@ -168,3 +170,66 @@ on the same build, in an output folder of its own::
     PASS  rebuilt      5 of 5 items passed
     PASS  record       16 of 16 items passed
     SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.2
+-----------
+
+``make signoff THREADS=8`` at aaff1a6 from a fresh clone with an empty
+``build/``, started 04:06. It builds both levels side by side, each on 8
+threads, so the machine's 15 cores ran 16 flow threads during layout. It
+ended at 06:18, after 2 h 12 min, and ``make`` exited 0.
+Every stage summary of ``tarija_gpm`` equals release 1.1's, and every
+stage summary of ``tarija_gpm_1300mhz`` equals the grade's development run
+(run record Speed grade closure); the grade's ECO stage took its two
+attempts as there. Sign-off's lines::
+
+    tarija_gpm:
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cu32_cycles=7186 synth_cells=88409 die_area_um2=33654 core_area_um2=32000 cell_area_um2=11593 wire_length_um=4.6958e+05 power_mw=67.788 period_ns=0.842 setup_slack_ns=0.016906 hold_slack_ns=0.009989 timed_endpoints=38654 exceptions=13 excepted_endpoints=2061 max_delays_ns=15.842
+    SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels
+
+    tarija_gpm_1300mhz:
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_cu32_cycles=7186 synth_cells=88409 die_area_um2=33654 core_area_um2=32000 cell_area_um2=11774 wire_length_um=4.692e+05 power_mw=76.532 period_ns=0.769 setup_slack_ns=0.006679 hold_slack_ns=0.005377 timed_endpoints=38670 exceptions=13 excepted_endpoints=2077 max_delays_ns=15.769
+    SIGNOFF PASS tarija_gpm_1300mhz: 31 passed; not applicable: frozen, antenna, levels
+
+Release 1.1's figures for ``tarija_gpm`` did not move: its record check
+compared all 16 with ``runs/signoff.csv`` as committed, without recording.
+
+The project's scripts in the same run, at each level (``tarija_gpm``, then
+``tarija_gpm_1300mhz``), then once for the RTL::
+
+    SCAN SHIFT PASS                                         (both levels)
+    clock: insertion delay 296.5 ps, cap 350 ps: PASS
+    clock: port register spread 16.9 ps, limit 30 ps: PASS
+    clock: mean flop arrival 255.3 ps at SS, release 1.1 255.3 ps, difference +0.0 ps, limit 10 ps: PASS
+    clock: mean flop arrival 157.9 ps at FF, release 1.1 157.9 ps, difference -0.0 ps, limit 10 ps: PASS
+    vt: SLVT 0.39% of 91368 cells, limit 28%: PASS
+    clock: insertion delay 290.3 ps, cap 350 ps: PASS
+    clock: port register spread 14.4 ps, limit 30 ps: PASS
+    clock: mean flop arrival 251.7 ps at SS, release 1.1 255.3 ps, difference -3.6 ps, limit 10 ps: PASS
+    clock: mean flop arrival 155.7 ps at FF, release 1.1 157.9 ps, difference -2.2 ps, limit 10 ps: PASS
+    vt: SLVT 7.51% of 93216 cells, limit 28%: PASS
+    LEF PINS PASS                                           (both levels, and the self-test)
+    VIEWS TOP PASS: SS, 494 ports ... none more than 1.0 ps ahead of the block, 0 checks more than 10.0 ps behind it
+    VIEWS TOP PASS: FF, 494 ports ... (both levels, and the self-test's three spoils caught at each)
+    XCHECK PASS: 558 clk and 44 ring_clk samples
+    FREEZE CHECK PASS: 12 runs
+    TOKEN PROOF PASS: every lane's active rows are followed by a row or a round-end token
+
+Then ``signoff run signoff/LEVEL.toml --release -j 6 -D layout=6_eco`` on
+the same build for each level, side by side, each in an output folder of its
+own::
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels
+
+    PASS  rebuilt      5 of 5 items passed, 1 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tarija_gpm_1300mhz: 31 passed; not applicable: frozen, antenna, levels
+
+``.ci/run`` from a fresh clone of 27b1ea4 with an empty ``HOME`` (its
+``scripts/ci.sh`` equal to the release commit's): ``11 passed, 0 failed``
+in 21 min, the grade's placement and early sign-off among them.
+

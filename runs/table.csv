@@ -31,3 +31,5 @@ grade_run1,4_cts,3.0,0.0,8.7,,,17333.8
 grade_run1,5_1_grt,-5.1,-13.8,0.6,0,,17356.7
 grade_run1,6_final,-8.4,-8.4,-6.5,0,,17356.7
 grade_run1,6_eco,6.7,0.0,5.4,0,0,17392.0
+release_1_2_base,6_eco,16.9,0.0,10.0,0,0,17211.1
+release_1_2_grade,6_eco,6.7,0.0,5.4,0,0,17392.0

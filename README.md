@@ -12,13 +12,13 @@ clock.
 
 <img src="runs/img/route.png" width="600" alt="routed tarija_gpm">
 
-**The block is signed off (release 1.1).** `make signoff THREADS=8` from an
-empty build at commit 4796abc gave `SIGNOFF PASS tarija_gpm: 30 passed; not
-applicable: frozen, antenna, levels, record`, and the project's own scripts
-passed, the views check among them. `signoff run signoff/tarija_gpm.toml
---release` on the same build gave `SIGNOFF PASS tarija_gpm: 31 passed; not
-applicable: frozen, antenna, levels`. `signoff` is a required tool: it is the
-project's sign-off.
+**Both levels are signed off (release 1.2).** `make signoff THREADS=8` from
+an empty build at commit aaff1a6 gave `SIGNOFF PASS tarija_gpm: 31 passed;
+not applicable: frozen, antenna, levels` and `SIGNOFF PASS
+tarija_gpm_1300mhz: 31 passed; not applicable: frozen, antenna, levels`, and
+the project's own scripts passed. `signoff run signoff/LEVEL.toml --release`
+on the same build passed at both levels (record `runs/clean_run.rst`).
+`signoff` is a required tool: it is the project's sign-off.
 
 ## Releases
 
@@ -29,6 +29,7 @@ carries no tags, so this table is the record of releases.
 |---|---|---|---|---|
 | 1.0 | 4e5d58f | on the build of the second clean run (empty build at 1dd742f, 8 threads, 1 h 37 min), no stage redone: SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | the first signed-off block |
 | 1.1 | 4796abc | empty build, 8 threads, 1 h 45 min: SIGNOFF PASS, 30 passed; own scripts pass | SIGNOFF PASS, 31 passed | timing models that bound the block (a late and an early model a corner), a views check that fails on an optimistic model, the lane token proof for control mutant 91, stage stamps on content alone with their test; RTL, constraints and layout stages unchanged, layout figures equal to 1.0's |
+| 1.2 | aaff1a6 | empty build, both levels side by side on 8 threads each: SIGNOFF PASS at both, 31 passed each; own scripts pass | SIGNOFF PASS at both | the speed grade `tarija_gpm_1300mhz` at 769 ps from release 1.1's RTL, outline and pins (SLVT lane flops and SLVT in repair, 7.51% SLVT); the constraints take the period from the level; the clock check compares the mean arrival with release 1.1's; a LEF pin check; `tarija_gpm`'s figures unchanged |
 
 ## Targets and results
 
