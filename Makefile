@@ -11,6 +11,13 @@ BASE_SETUP  := flow/tarija_gpm/setup.tcl
 SETUP       := $(BASE_SETUP) $(filter-out $(BASE_SETUP),flow/$(DESIGN)/setup.tcl)
 HOOKS       := flow/tarija_gpm
 SIGNOFF     := signoff/$(DESIGN).toml
+# A functional ECO level (LEVEL_eco1) starts from its base level's routed database and synthesizes the
+# patched copy of the RTL; its setup reads the base level's
+ECO_OF      := $(patsubst %_eco1,%,$(filter %_eco1,$(DESIGN)))
+ifneq ($(ECO_OF),)
+DESIGN_JSON := build/eco1/design.json
+SETUP       := $(BASE_SETUP) $(filter-out $(BASE_SETUP),flow/$(ECO_OF)/setup.tcl) flow/$(DESIGN)/setup.tcl
+endif
 # The top module, which every level keeps
 TOP         := tarija_gpm
 
@@ -29,7 +36,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
+.PHONY: eco-src all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco stamp-test clean FORCE
 all: gds
 
@@ -51,9 +58,34 @@ define run
 	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "$(1): failed, see $(LOGS)/$(1).log"; exit 1; }
 endef
 
+# THE PATCHED COPY
+# A functional ECO leaves the released sources as they are. Its RTL, model, testbench and case changes are
+# patches in eco/, applied in order to a copy under build/, whose design file names the copy's files.
+ECO_NAME    := eco1
+ECO_SRC     := build/$(ECO_NAME)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE    := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
+$(ECO_SRC)/.inputs: FORCE
+	@mkdir -p $(ECO_SRC)
+	@sha256sum $(ECO_BASE) $(ECO_PATCHES) scripts/eco_design.py > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco-src: inputs changed"; fi
+$(ECO_SRC)/design.json: $(ECO_SRC)/.inputs
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
+	@tar cf - $(ECO_BASE) | tar xf - -C $(ECO_SRC)
+	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	@python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $@
+	@echo "eco-src: $(words $(ECO_PATCHES)) patches applied in $(ECO_SRC)"
+eco-src: $(ECO_SRC)/design.json
+
 # SYNTHESIS
+ifeq ($(ECO_OF),)
 $(STAMPS)/synth: FORCE
 	$(call stamp,synth,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script,COMMON|SYNTHESIS)
+else
+# The patched copy's stamp holds the hashes of the released sources and of the patches
+$(STAMPS)/synth: $(ECO_SRC)/design.json FORCE
+	$(call stamp,synth,$(ECO_SRC)/.inputs flow/synth.tcl flow/abc.script,COMMON|SYNTHESIS)
+endif
 $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth
 	$(call run,synth,$(YOSYS) -c flow/synth.tcl)
 synth: $(BUILD_DIR)/1_synth.v
@@ -174,6 +206,7 @@ views-top-selftest: views-top
 
 # ECO
 # A round of repair on the final database, written as 6_eco.odb beside it; sign-off and the views use it
+ifeq ($(ECO_OF),)
 $(STAMPS)/eco: $(BUILD_DIR)/6_final.odb FORCE
 	$(call stamp,eco,$< $(COMMON_TCL) flow/hold.tcl flow/eco.tcl flow/routed.tcl flow/scan.tcl $(HOOKS)/eco.tcl $(HOOKS)/clock.tcl $(CONSTRAINTS),COMMON|ROUTING|ECO)
 # The router can stop on a pin without an access point (DRT-1231) on a net that the edits did not touch.
@@ -188,6 +221,23 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco
 	  if [ -z "$$pins" ]; then tail -40 $(LOGS)/eco.log; echo "eco: failed, see $(LOGS)/eco.log"; exit 1; fi; \
 	  echo "eco: no access point on $$pins"; echo "$$pins" >> $(BUILD_DIR)/eco_access_pins.txt; \
 	done; echo "eco: failed after three attempts, see $(LOGS)/eco_attempt3.log"; exit 1
+else
+# THE FUNCTIONAL ECO
+# One round on the base level's routed database, which that level's own make builds. The round repairs
+# with sign-off's extraction of the base database, which a partial sign-off run of the base writes.
+ECO_BASE_DB         := build/$(ECO_OF)/6_eco.odb
+ECO_BASE_PARASITICS := $(BUILD_DIR)/base_parasitics
+$(STAMPS)/eco_base: FORCE
+	@test -f $(ECO_BASE_DB) || { echo "eco: no $(ECO_BASE_DB); build the level $(ECO_OF) first"; exit 1; }
+	$(call stamp,eco_base,$(ECO_BASE_DB) signoff/$(ECO_OF).toml,COMMON)
+$(ECO_BASE_PARASITICS)/parasitics/SS.spef: $(STAMPS)/eco_base
+	$(call run,eco_base_parasitics,signoff run signoff/$(ECO_OF).toml --only parasitics -D layout=6_eco -j $(THREADS) --out $(ECO_BASE_PARASITICS))
+	@test -f $@ && test -f $(ECO_BASE_PARASITICS)/parasitics/FF.spef || { echo "eco: no base parasitics in $(ECO_BASE_PARASITICS)"; exit 1; }
+$(STAMPS)/eco: $(BUILD_DIR)/1_synth.v $(STAMPS)/eco_base FORCE
+	$(call stamp,eco,$< $(STAMPS)/eco_base $(COMMON_TCL) flow/hold.tcl flow/routed.tcl flow/scan.tcl flow/eco1.tcl flow/eco_patch.py flow/eco1_registers.tcl $(CONSTRAINTS),COMMON|TIMING REPAIR|ROUTING)
+$(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco $(ECO_BASE_PARASITICS)/parasitics/SS.spef
+	$(call run,eco,env ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS)/parasitics $(OPENROAD) flow/eco1.tcl)
+endif
 eco: $(BUILD_DIR)/6_eco.odb
 
 $(STAMPS)/gds_eco: $(BUILD_DIR)/6_eco.odb FORCE
@@ -196,6 +246,7 @@ $(BUILD_DIR)/6_eco.gds: $(STAMPS)/gds_eco
 	$(call run,gds_eco,$(KLAYOUT) -r flow/gds.py -rd platform=$(PLATFORM) -rd design=$(TOP) \
 	  -rd in_def=$(BUILD_DIR)/6_eco.def -rd lefs="$(CELL_LEFS)" -rd gds="$(CELL_GDS)" -rd out=$@)
 gds-eco: $(BUILD_DIR)/6_eco.gds
+
 
 # CHECKS
 # The three modes are checked side by side, two threads each

@@ -356,9 +356,13 @@ proc check_floorplan {floorplan_db} {
 }
 
 if {![info exists check_floorplan_library]} {
-  read_db $flow(build)/3_place.odb
+  # An ECO level has no placement of its own: it is checked on its routed database against its base's floorplan
+  set placed_db [expr {[info exists ::env(CHECK_PLACED_DB)] ? $::env(CHECK_PLACED_DB) : "$flow(build)/3_place.odb"}]
+  set floorplan_file [expr {[info exists ::env(CHECK_FLOORPLAN_DB)] ? $::env(CHECK_FLOORPLAN_DB) : "$flow(build)/2_floorplan.odb"}]
+  puts "check_floorplan: $placed_db against $floorplan_file"
+  read_db $placed_db
   set floorplan_db [odb::dbDatabase_create]
-  odb::read_db $floorplan_db $flow(build)/2_floorplan.odb
+  odb::read_db $floorplan_db $floorplan_file
   set failures [check_floorplan $floorplan_db]
   foreach failure $failures { puts "FAIL $failure" }
   if {[llength $failures]} {

@@ -1,0 +1,228 @@
+source flow/common.tcl
+source flow/hold.tcl
+source flow/routed.tcl
+source flow/scan.tcl
+source $flow(scripts)/eco.tcl
+set_thread_count $flow(threads)
+read_libraries
+read_db $::env(ECO_BASE_DB)
+read_constraints
+set_layer_parasitics
+set_flow_dont_use
+unset_dont_use $flow(hold_buffers)
+set ::clock_tree_built 1
+set_routing_layers -signal $flow(route_layers) -clock $flow(clock_layers)
+set block [ord::get_db_block]
+
+# PATCH
+# The patch is computed against the routed netlist as it stands, from the patched RTL's synthesis
+set work $flow(build)/eco1
+file mkdir $work
+write_verilog $work/base.v
+set out [open $work/base_cells.tsv w]
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  puts $out "[$inst getName]\t[[$inst getMaster] getName]\t$x\t$y\t[$inst getPlacementStatus]"
+}
+close $out
+
+set patch_args [list --base $work/base.v --patched $flow(build)/1_synth.v --cells $work/base_cells.tsv --out $work/patch.tcl]
+foreach {new old} $flow(eco_neighbours) {
+  lappend patch_args --neighbour $new=$old
+}
+foreach port $flow(eco_inserted_ports) {
+  lappend patch_args --inserted $port
+}
+foreach lib [corner_libs SS] {
+  if {![string match *SEQ* $lib] && ![string match *fakeram* $lib]} { lappend patch_args --liberty $lib }
+}
+exec python3 flow/eco_patch.py {*}$patch_args >@ stdout 2>@ stderr
+
+# PARASITICS
+# Sign-off's extraction of the base level's database, for every net that the patch leaves as it was
+read_spef -corner ss $::env(ECO_BASE_PARASITICS)/SS.spef
+read_spef -corner ff $::env(ECO_BASE_PARASITICS)/FF.spef
+report_stage eco1_before
+report_checks -through [get_ports res_ready] -path_delay max -group_path_count 10 -digits 1 > $flow(reports)/eco1_res_ready_before.rpt
+
+# EDITS
+remove_fillers
+global_route -start_incremental
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+set touched {}
+set eco_flops {}
+set eco_gates {}
+source $work/patch.tcl
+foreach name $eco_removed {
+  puts "eco1: removed $name"
+}
+
+# SCAN
+# Each new flop takes its neighbour's scan-enable net and joins a chain between two flops on its own
+# clock leaf, so that it never reaches the ring_clk chain and its links are short
+# The next link of a chain after a flop: the flop whose SI its QN reaches, or the scan output, through
+# any repair and hold buffers
+proc scan_step {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set further {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} { return [list port $index] }
+      }
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set cell [$term getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "SI"} { return [list flop $cell] }
+        if {[string match BUF* $master] || [string match HB* $master]} { lappend further [[$cell findITerm Y] getNet] }
+      }
+    }
+    set nets $further
+  }
+  return {}
+}
+
+proc chain_index {inst} {
+  for {set step 0} {$step < 4000} {incr step} {
+    lassign [scan_step $inst] kind next
+    if {$kind eq "port"} { return $next }
+    if {$kind ne "flop"} { return "" }
+    set inst $next
+  }
+  return ""
+}
+
+set links {}
+foreach pair $eco_flops {
+  lassign $pair flop neighbour
+  set leaf [[$neighbour findITerm CLK] getNet]
+  lassign [$neighbour getLocation] nx ny
+  set best ""
+  set best_distance 1e30
+  foreach term [$leaf getITerms] {
+    set after [$term getInst]
+    if {$after eq $flop || ![string match SDFH* [[$after getMaster] getName]]} continue
+    set before [scan_driver [[$after findITerm SI] getNet]]
+    if {$before eq "" || [[$before findITerm CLK] getNet] ne $leaf} continue
+    lassign [$after getLocation] x y
+    set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+    if {$distance < $best_distance} {
+      set best $after
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 60 "eco1: no chain link between two flops on the clock leaf [$leaf getName] of [$flop getName]"
+  }
+  set index [chain_index $best]
+  if {$index eq "" || $index >= $flow(scan_chains_core)} {
+    utl::error FLW 61 "eco1: the link before [$best getName] is in chain '$index', not a clk chain"
+  }
+  if {[clock_root [$flop findITerm CLK]] ne clk} {
+    utl::error FLW 62 "eco1: [$flop getName] is not on clk"
+  }
+  set si_net [[$best findITerm SI] getNet]
+  [$flop findITerm SI] connect $si_net
+  [$flop findITerm SE] connect [[$neighbour findITerm SE] getNet]
+  [$best findITerm SI] disconnect
+  [$best findITerm SI] connect [[$flop findITerm QN] getNet]
+  lappend touched $si_net [[$flop findITerm QN] getNet]
+  lappend links "[$flop getName] chain $index before [$best getName] on [$leaf getName]"
+  puts "eco1: [$flop getName] joins chain $index before [$best getName] on [$leaf getName]"
+}
+
+# PLACEMENT
+# New cells are legalized with every existing cell locked
+proc lock_existing {existing} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+proc release {locked} {
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+set locked [lock_existing $existing]
+detailed_placement
+release $locked
+
+# REPAIR
+# Setup and hold in both modes (the flow constraints leave scan_en free) with sign-off's parasitics.
+# Existing cells keep their masters, and only nets that reach a new cell may be buffered, so that the
+# repair serves the patch and leaves the released paths as they are.
+set free {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set free [$net getName] 1 }
+  }
+}
+set kept_names {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $free [$net getName]]} { lappend kept_names [$net getName] }
+}
+set kept_cells [get_cells -quiet [dict keys $existing]]
+set kept_nets [get_nets -quiet $kept_names]
+puts "eco1: [dict size $free] nets free for repair, [llength $kept_nets] kept"
+set_dont_touch $kept_cells
+set_dont_touch $kept_nets
+repair_design
+repair_timing -setup -setup_margin $flow(setup_margin_ps) -skip_last_gasp
+repair_timing -hold -setup_margin $flow(setup_margin_ps) -hold_margin $flow(hold_margin_ps)
+unset_dont_touch $kept_nets
+unset_dont_touch $kept_cells
+set locked [lock_existing $existing]
+detailed_placement
+release $locked
+
+# ROUTING
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
+    lappend added $inst
+  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+foreach inst [concat $added $resized] {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+  }
+}
+set nets {}
+foreach net $touched {
+  dict set nets [$net getName] $net
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco1: [llength $added] cells added, [llength $resized] resized, [llength $eco_removed] removed, [dict size $nets] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $flow(reports)/eco1_drc.rpt -verbose 1
+filler_placement [fill_masters]
+
+# RECORD
+set out [open $flow(reports)/eco1_cells.txt w]
+foreach inst $added { puts $out "added [$inst getName] [[$inst getMaster] getName]" }
+foreach inst $resized { puts $out "resized [$inst getName] [dict get $existing [$inst getName]] [[$inst getMaster] getName]" }
+foreach name $eco_removed { puts $out "removed $name" }
+foreach link $links { puts $out "link $link" }
+close $out
+
+estimate_parasitics -global_routing
+report_stage eco1
+save_stage 6_eco
+write_def $flow(build)/6_eco.def
