@@ -276,8 +276,14 @@ check-placed-selftest: $(BUILD_DIR)/3_place.odb
 	  else echo "MISSED $$spoil"; failed=$$((failed + 1)); fi; \
 	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+ifeq ($(ECO_OF),)
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
+else
+# An ECO level is judged on its routed database against its base level's floorplan
+check-floorplan: $(BUILD_DIR)/6_eco.odb
+	env CHECK_PLACED_DB=$(BUILD_DIR)/6_eco.odb CHECK_FLOORPLAN_DB=build/$(ECO_OF)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
+endif
 
 check-floorplan-selftest: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan_selftest.tcl
@@ -320,17 +326,28 @@ signoff-level: gds-eco views
 	$(MAKE) views-top-selftest || status=1; \
 	exit $$status
 
-# Both levels side by side from the same RTL, each with its own build folder, then the checks of the RTL
-# itself (four-state reset, freeze check, lane token proof), which are the same for both levels
-LEVELS := tarija_gpm tarija_gpm_1300mhz
+# Both levels side by side from the same RTL, each with its own build folder. Each level's ECO level
+# synthesizes the patched copy meanwhile, and starts its round once its base level's routed database is
+# there, beside that level's own sign-off. Then the checks of the RTL itself (four-state reset, freeze
+# check, lane token proof), which are the same for both levels.
+LEVELS     := tarija_gpm tarija_gpm_1300mhz
+ECO_LEVELS := $(addsuffix _eco1,$(LEVELS))
 signoff:
 	@mkdir -p build
 	@pids=""; for level in $(LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-level DESIGN=$$level BUILD_DIR=build/$$level > build/signoff-$$level.log 2>&1 & \
+	  ( status=0; eco=$${level}_eco1; \
+	    $(MAKE) --no-print-directory synth DESIGN=$$eco BUILD_DIR=build/$$eco > build/signoff-$$eco.log 2>&1 & synth=$$!; \
+	    $(MAKE) --no-print-directory eco DESIGN=$$level BUILD_DIR=build/$$level > build/signoff-$$level.log 2>&1 || status=1; \
+	    wait $$synth || status=1; \
+	    [ $$status -eq 0 ] || exit 1; \
+	    $(MAKE) --no-print-directory signoff-level DESIGN=$$level BUILD_DIR=build/$$level >> build/signoff-$$level.log 2>&1 & base=$$!; \
+	    $(MAKE) --no-print-directory signoff-level DESIGN=$$eco BUILD_DIR=build/$$eco >> build/signoff-$$eco.log 2>&1 || status=1; \
+	    wait $$base || status=1; \
+	    exit $$status ) & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(LEVELS); do echo "=== $$level (build/signoff-$$level.log)"; cat build/signoff-$$level.log; done; \
+	for level in $(LEVELS) $(ECO_LEVELS); do echo "=== $$level (build/signoff-$$level.log)"; cat build/signoff-$$level.log; done; \
 	scripts/xcheck.sh || status=1; \
 	scripts/freeze_check.sh || status=1; \
 	scripts/token_proof.sh || status=1; \

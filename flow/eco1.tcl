@@ -122,7 +122,7 @@ foreach pair $eco_flops {
   if {$index eq "" || $index >= $flow(scan_chains_core)} {
     utl::error FLW 61 "eco1: the link before [$best getName] is in chain '$index', not a clk chain"
   }
-  if {[clock_root [$flop findITerm CLK]] ne clk} {
+  if {[clock_root [$flop findITerm CLK]] ne "clk"} {
     utl::error FLW 62 "eco1: [$flop getName] is not on clk"
   }
   set si_net [[$best findITerm SI] getNet]
@@ -131,7 +131,7 @@ foreach pair $eco_flops {
   [$best findITerm SI] disconnect
   [$best findITerm SI] connect [[$flop findITerm QN] getNet]
   lappend touched $si_net [[$flop findITerm QN] getNet]
-  lappend links "[$flop getName] chain $index before [$best getName] on [$leaf getName]"
+  lappend links [list [$flop getName] $index before [$best getName] [$leaf getName]]
   puts "eco1: [$flop getName] joins chain $index before [$best getName] on [$leaf getName]"
 }
 
@@ -166,23 +166,51 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set free [$net getName] 1 }
   }
 }
-set kept_names {}
+set kept {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![dict exists $free [$net getName]]} { lappend kept_names [$net getName] }
+  if {[$net getSigType] eq "SIGNAL" && ![dict exists $free [$net getName]] && ![$net isDoNotTouch]} { lappend kept $net }
 }
-set kept_cells [get_cells -quiet [dict keys $existing]]
-set kept_nets [get_nets -quiet $kept_names]
-puts "eco1: [dict size $free] nets free for repair, [llength $kept_nets] kept"
-set_dont_touch $kept_cells
-set_dont_touch $kept_nets
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] && ![$inst isDoNotTouch]} { lappend kept $inst }
+}
+puts "eco1: [dict size $free] nets free for repair, [llength $kept] nets and cells kept"
+foreach object $kept { $object setDoNotTouch 1 }
 repair_design
 repair_timing -setup -setup_margin $flow(setup_margin_ps) -skip_last_gasp
-repair_timing -hold -setup_margin $flow(setup_margin_ps) -hold_margin $flow(hold_margin_ps)
-unset_dont_touch $kept_nets
-unset_dont_touch $kept_cells
-set locked [lock_existing $existing]
-detailed_placement
-release $locked
+foreach object $kept { $object setDoNotTouch 0 }
+
+# Hold on the new endpoints and scan links. The resizer's hold repair takes every endpoint of the block
+# below its margin, so the new ones are mended here with delay cells at the load pin instead.
+proc hold_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0} { return 1e30 }
+  return [get_property [lindex $paths 0] slack]
+}
+set hold_pins {}
+foreach pair $eco_flops {
+  set flop [lindex $pair 0]
+  lappend hold_pins [list $flop D] [list $flop SI]
+}
+foreach link $links {
+  lappend hold_pins [list [$block findInst [lindex $link 3]] SI]
+}
+set dbu [$block getDbUnitsPerMicron]
+set hold_cells 0
+foreach item $hold_pins {
+  lassign $item inst pin_name
+  set pin [get_pins "[$inst getName]/$pin_name"]
+  for {set step 0} {$step < 4} {incr step} {
+    set slack [hold_slack $pin]
+    if {$slack >= $flow(hold_margin_ps)} break
+    lassign [$inst getLocation] x y
+    incr hold_cells
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco1_hold_$hold_cells -net_name eco1_hold_net_$hold_cells
+    puts "eco1: hold at [get_full_name $pin] [format %.1f $slack] ps, delay cell eco1_hold_$hold_cells"
+  }
+  puts "eco1: hold at [get_full_name $pin] [format %.1f [hold_slack $pin]] ps"
+}
 
 # ROUTING
 set added {}

@@ -33,7 +33,7 @@ model = ["tb/models/fakeram_256x64.v"]
 [frozen]
 start = "build/tarija_gpm/6_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = ["_096710__8578", "u_loader.rec_clamp[0]*", "u_loader.rec_clamp[1]*", "u_seq.job_clamp*", "u_seq.queue[0][100]*", "u_seq.queue[1][100]*", "u_seq.result_clamp*", "u_ports.skid_entry0[63]*", "u_ports.skid_entry1[63]*", "u_ports.out_data[63]*"]
 reason = "the tie cell of res_data[63] is removed as dead, and the nine flops of the flag join the clock tree and its leaves; no existing cell is resized"
 
 [[goal]]
