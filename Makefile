@@ -329,7 +329,8 @@ signoff-level: gds-eco views
 # Both levels side by side from the same RTL, each with its own build folder. Each level's ECO level
 # synthesizes the patched copy meanwhile, and starts its round once its base level's routed database is
 # there, beside that level's own sign-off. Then the checks of the RTL itself (four-state reset, freeze
-# check, lane token proof), which are the same for both levels.
+# check, lane token proof), which are the same for both levels, and the four-state reset and freeze
+# check of the patched copy.
 LEVELS     := tarija_gpm tarija_gpm_1300mhz
 ECO_LEVELS := $(addsuffix _eco1,$(LEVELS))
 signoff:
@@ -351,6 +352,8 @@ signoff:
 	scripts/xcheck.sh || status=1; \
 	scripts/freeze_check.sh || status=1; \
 	scripts/token_proof.sh || status=1; \
+	scripts/xcheck.sh $(ECO_SRC)/rtl || status=1; \
+	FREEZE_COPY=$(ECO_SRC) scripts/freeze_check.sh $(ECO_SRC)/rtl || status=1; \
 	exit $$status
 
 # CI: the grade to its placed database and its early sign-off

@@ -14,6 +14,21 @@ set ::clock_tree_built 1
 set_routing_layers -signal $flow(route_layers) -clock $flow(clock_layers)
 set block [ord::get_db_block]
 
+# The pins on res_ready's net and on the net of its port buffer, which the patch must leave as they are
+proc ready_pins {} {
+  set net [[[ord::get_db_block] findBTerm res_ready] getNet]
+  set pins [list [$net getName] [llength [$net getITerms]]]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      lappend pins [$out getName] [llength [$out getITerms]]
+    }
+  }
+  return $pins
+}
+set ready_before [ready_pins]
+
 # PATCH
 # The patch is computed against the routed netlist as it stands, from the patched RTL's synthesis
 set work $flow(build)/eco1
@@ -44,6 +59,7 @@ read_spef -corner ss $::env(ECO_BASE_PARASITICS)/SS.spef
 read_spef -corner ff $::env(ECO_BASE_PARASITICS)/FF.spef
 report_stage eco1_before
 report_checks -through [get_ports res_ready] -path_delay max -group_path_count 10 -digits 1 > $flow(reports)/eco1_res_ready_before.rpt
+puts "eco1: worst setup slack through res_ready before the patch [format %.1f [get_property [lindex [find_timing_paths -through [get_ports res_ready] -path_delay max] 0] slack]] ps"
 
 # EDITS
 remove_fillers
@@ -101,22 +117,34 @@ foreach pair $eco_flops {
   lassign $pair flop neighbour
   set leaf [[$neighbour findITerm CLK] getNet]
   lassign [$neighbour getLocation] nx ny
+  # The link before a flop on the same leaf whose chain predecessor shares the leaf, else before a flop
+  # on the same leaf, else before the nearest clk flop
   set best ""
-  set best_distance 1e30
-  foreach term [$leaf getITerms] {
-    set after [$term getInst]
-    if {$after eq $flop || ![string match SDFH* [[$after getMaster] getName]]} continue
-    set before [scan_driver [[$after findITerm SI] getNet]]
-    if {$before eq "" || [[$before findITerm CLK] getNet] ne $leaf} continue
-    lassign [$after getLocation] x y
-    set distance [expr {abs($x - $nx) + abs($y - $ny)}]
-    if {$distance < $best_distance} {
-      set best $after
-      set best_distance $distance
+  foreach tier {both after nearest} {
+    set best_distance 1e30
+    if {$tier eq "nearest"} {
+      set candidates [scan_flops]
+    } else {
+      set candidates {}
+      foreach term [$leaf getITerms] { lappend candidates [$term getInst] }
     }
+    foreach after $candidates {
+      if {$after eq $flop || ![string match SDFH* [[$after getMaster] getName]]} continue
+      set before [scan_driver [[$after findITerm SI] getNet]]
+      if {$before eq ""} continue
+      if {$tier eq "both" && [[$before findITerm CLK] getNet] ne $leaf} continue
+      if {$tier eq "nearest" && [clock_root [$after findITerm CLK]] ne "clk"} continue
+      lassign [$after getLocation] x y
+      set distance [expr {abs($x - $nx) + abs($y - $ny)}]
+      if {$distance < $best_distance} {
+        set best $after
+        set best_distance $distance
+      }
+    }
+    if {$best ne ""} break
   }
   if {$best eq ""} {
-    utl::error FLW 60 "eco1: no chain link between two flops on the clock leaf [$leaf getName] of [$flop getName]"
+    utl::error FLW 60 "eco1: no chain link for [$flop getName]"
   }
   set index [chain_index $best]
   if {$index eq "" || $index >= $flow(scan_chains_core)} {
@@ -131,8 +159,8 @@ foreach pair $eco_flops {
   [$best findITerm SI] disconnect
   [$best findITerm SI] connect [[$flop findITerm QN] getNet]
   lappend touched $si_net [[$flop findITerm QN] getNet]
-  lappend links [list [$flop getName] $index before [$best getName] [$leaf getName]]
-  puts "eco1: [$flop getName] joins chain $index before [$best getName] on [$leaf getName]"
+  lappend links [list [$flop getName] $index before [$best getName] [$leaf getName] $tier]
+  puts "eco1: [$flop getName] joins chain $index before [$best getName] on [$leaf getName] (link $tier)"
 }
 
 # PLACEMENT
@@ -211,6 +239,15 @@ foreach item $hold_pins {
   }
   puts "eco1: hold at [get_full_name $pin] [format %.1f [hold_slack $pin]] ps"
 }
+
+# RES_READY
+set ready_after [ready_pins]
+puts "eco1: res_ready nets and pins before $ready_before, after $ready_after"
+if {$ready_after ne $ready_before} {
+  utl::error FLW 63 "eco1: the patch changed the pins on res_ready's nets"
+}
+report_checks -through [get_ports res_ready] -path_delay max -group_path_count 10 -digits 1 > $flow(reports)/eco1_res_ready_placed.rpt
+puts "eco1: worst setup slack through res_ready before routing [format %.1f [get_property [lindex [find_timing_paths -through [get_ports res_ready] -path_delay max] 0] slack]] ps"
 
 # ROUTING
 set added {}

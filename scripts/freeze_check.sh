@@ -1,8 +1,11 @@
 #!/bin/bash
-# usage: scripts/freeze_check.sh [RTL_DIR]
+# usage: [FREEZE_COPY=DIR] scripts/freeze_check.sh [RTL_DIR]
 set -u
 cd "$(dirname "$0")/.."
+# A patched copy brings its own design file and bench
+copy="${FREEZE_COPY:-.}"
 out=build/freeze
+[ "$copy" = . ] || out="build/freeze_$(basename "$copy")"
 threads="${THREADS:-3}"
 mkdir -p "$out"
 rm -f "$out"/run*.log
@@ -12,7 +15,7 @@ rtl_dir="${1:-rtl}"
 # RTL list, bench runs and clock period from design.json
 if ! python3 -c '
 import json, os, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[3]))
 with open(sys.argv[2] + "/files.txt", "w") as files:
     for path in design["files"]:
         files.write(os.path.join(sys.argv[1], os.path.basename(path)) + "\n")
@@ -21,7 +24,7 @@ with open(sys.argv[2] + "/runs.txt", "w") as runs:
         runs.write(plusargs + "\n")
 with open(sys.argv[2] + "/period.txt", "w") as period:
     period.write("%g\n" % design["clocks"][0]["period_ns"])
-' "$rtl_dir" "$out"; then
+' "$rtl_dir" "$out" "$copy/design.json"; then
     echo "FREEZE CHECK FAIL: design.json unreadable"
     exit 1
 fi
@@ -35,7 +38,7 @@ fi
 rm -rf "$out/obj"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFREEZE_CHECK \
         --top-module tarija_gpm_tb -j "$threads" --Mdir "$out/obj" -o bench \
-        tb/tarija_gpm_tb.sv tb/models/*.v $(cat "$out/files.txt") >"$out/build.log" 2>&1; then
+        "$copy/tb/tarija_gpm_tb.sv" tb/models/*.v $(cat "$out/files.txt") >"$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "FREEZE CHECK FAIL: build"
     exit 1
