@@ -36,7 +36,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: eco-src all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
+.PHONY: eco-src images-eco all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco stamp-test clean FORCE
 all: gds
 
@@ -235,8 +235,10 @@ $(ECO_BASE_PARASITICS)/parasitics/SS.spef: $(STAMPS)/eco_base
 	@test -f $@ && test -f $(ECO_BASE_PARASITICS)/parasitics/FF.spef || { echo "eco: no base parasitics in $(ECO_BASE_PARASITICS)"; exit 1; }
 $(STAMPS)/eco: $(BUILD_DIR)/1_synth.v $(STAMPS)/eco_base FORCE
 	$(call stamp,eco,$< $(STAMPS)/eco_base $(COMMON_TCL) flow/hold.tcl flow/routed.tcl flow/scan.tcl flow/eco1.tcl flow/eco_patch.py flow/eco1_registers.tcl $(CONSTRAINTS),COMMON|TIMING REPAIR|ROUTING)
+# The detailed route of a round takes about 15 GB, so two ECO levels take turns (flock)
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco $(ECO_BASE_PARASITICS)/parasitics/SS.spef
-	$(call run,eco,env ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS)/parasitics $(OPENROAD) flow/eco1.tcl)
+	@mkdir -p build
+	$(call run,eco,env ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS)/parasitics flock build/.eco.lock $(OPENROAD) flow/eco1.tcl)
 endif
 eco: $(BUILD_DIR)/6_eco.odb
 
@@ -367,6 +369,11 @@ images: $(BUILD_DIR)/3_place.odb
 images-routed: $(BUILD_DIR)/6_eco.odb
 	@mkdir -p runs/img
 	env IMAGE_DB=$(BUILD_DIR)/6_eco.odb IMAGE_OUT=runs/img/route.png IMAGE_ROUTING=1 $(OPENROAD) flow/image.tcl
+
+# An ECO level's routed picture with the round's added cells highlighted
+images-eco: $(BUILD_DIR)/6_eco.odb
+	@mkdir -p runs/img
+	env IMAGE_DB=$(BUILD_DIR)/6_eco.odb IMAGE_CELLS=$(BUILD_DIR)/reports/eco1_cells.txt IMAGE_OUT=runs/img/$(DESIGN).png $(OPENROAD) flow/eco1_image.tcl
 
 clean:
 	rm -rf $(BUILD_DIR)

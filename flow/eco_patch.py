@@ -372,36 +372,44 @@ def main():
         raise SystemExit(f'eco_patch: neighbours named for registers that are not new: {extra}')
     print(f'eco_patch: {len(new_registers)} new registers: {" ".join(new_registers)}')
 
-    # Nets of the routed netlist by structure: a net driven straight by its source before a buffered copy,
-    # and never a port's own net, so that no input port gains a pin
+    # Where the routed netlist carries a function on several nets (a buffer tree), a new load goes on the
+    # net of the strongest driver, so that a small gate on a timed path such as res_ready's is not loaded.
+    # Delay cells come last, and a port's own net is never taken, so that no input port gains a pin.
+    def preference(net):
+        master = base.cells[base.driver[net][0]][0]
+        if function(master).startswith('HB'):
+            return (1, 0.0, 0, net)
+        match = re.search(r'x(\d+)(?:p(\d+))?f?_ASAP7', master)
+        drive = float(f'{match.group(1)}.{match.group(2) or 0}') if match else 0.0
+        return (0, -drive, -len(base.sinks.get(net, [])), net)
+
+    def candidate(net):
+        source = base.driver.get(net)
+        return source is not None and source[0] != 'PORT' and net not in base.ports
+
     by_structure = {}
     for net, number in base_structure.items():
-        source = base.driver.get(net)
-        if source is None:
+        if not candidate(net):
             continue
-        if source[0] == 'PORT' or net in base.ports:
-            rank = 2
-        else:
-            rank = 1 if BUFFERS.match(function(base.cells[source[0]][0])) else 0
+        key = preference(net)
         best = by_structure.get(number)
-        if best is None or (rank, net) < best[0]:
-            by_structure[number] = ((rank, net), net)
+        if best is None or key < best[0]:
+            by_structure[number] = (key, net)
 
     # Nets of the routed netlist by value. A net that is nearly constant over the patterns is never
     # taken by value, since it could stand for many functions.
     floor = 16
     by_value = {}
     for net, value in base_value.items():
-        source = base.driver.get(net)
-        if source is None or source[0] == 'PORT' or net in base.ports:
+        if not candidate(net):
             continue
         ones = bin(value).count('1')
         if ones < floor or ones > 3 * simulation.patterns - floor:
             continue
-        rank = 1 if BUFFERS.match(function(base.cells[source[0]][0])) else 0
+        key = preference(net)
         best = by_value.get(value)
-        if best is None or (rank, net) < best[0]:
-            by_value[value] = ((rank, net), net)
+        if best is None or key < best[0]:
+            by_value[value] = (key, net)
 
     lines = ['set block [ord::get_db_block]', 'set db [ord::get_db]']
     taken_by_value = []
