@@ -36,7 +36,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: eco-src images-eco all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
+.PHONY: eco-src images-eco res-ready all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco stamp-test clean FORCE
 all: gds
 
@@ -242,6 +242,22 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco $(ECO_BASE_PARASITICS)/parasitics/SS.spef
 endif
 eco: $(BUILD_DIR)/6_eco.odb
 
+# The res_ready paths in the functional mode at SS, on the base database, on the patch before routing
+# (with the base database's extraction) and on the ECO level's database with its own sign-off extraction
+ifneq ($(ECO_OF),)
+RES_READY_RUNS := base:$(ECO_BASE_DB):$(ECO_BASE_PARASITICS)/parasitics/SS.spef \
+                  placed:$(BUILD_DIR)/eco1_placed.odb:$(ECO_BASE_PARASITICS)/parasitics/SS.spef \
+                  signoff:$(BUILD_DIR)/6_eco.odb:build/signoff/$(DESIGN)/parasitics/SS.spef
+res-ready:
+	@status=0; for run in $(RES_READY_RUNS); do \
+	  name=$${run%%:*}; rest=$${run#*:}; db=$${rest%%:*}; spef=$${rest#*:}; \
+	  env REPORT_DB=$$db REPORT_SPEF=$$spef REPORT_OUT=$(BUILD_DIR)/reports/res_ready_$$name.txt THREADS=2 \
+	    openroad -no_init -threads 2 -exit scripts/res_ready.tcl > $(LOGS)/res_ready_$$name.log 2>&1 || status=1; \
+	  grep -q '^RES_READY DONE' $(LOGS)/res_ready_$$name.log || { echo "res_ready $$name: FAIL, see $(LOGS)/res_ready_$$name.log"; status=1; }; \
+	  echo "res_ready $$name: $$(grep '^res_ready:' $(LOGS)/res_ready_$$name.log)"; \
+	done; exit $$status
+endif
+
 $(STAMPS)/gds_eco: $(BUILD_DIR)/6_eco.odb FORCE
 	$(call stamp,gds_eco,$(BUILD_DIR)/6_eco.def flow/gds.py $(CELL_GDS),COMMON)
 $(BUILD_DIR)/6_eco.gds: $(STAMPS)/gds_eco
@@ -326,6 +342,7 @@ signoff-level: gds-eco views
 	$(MAKE) -f scripts/checks.mk check-own || status=1; \
 	$(MAKE) check-lef check-lef-selftest || status=1; \
 	$(MAKE) views-top-selftest || status=1; \
+	$(if $(ECO_OF),$(MAKE) res-ready || status=1;) \
 	exit $$status
 
 # Both levels side by side from the same RTL, each with its own build folder. Each level's ECO level
@@ -333,8 +350,10 @@ signoff-level: gds-eco views
 # there, beside that level's own sign-off. Then the checks of the RTL itself (four-state reset, freeze
 # check, lane token proof), which are the same for both levels, and the four-state reset and freeze
 # check of the patched copy.
+# ECO_RECORD=1 records the ECO levels' rows of runs/signoff.csv, and the base levels are held to theirs.
 LEVELS     := tarija_gpm tarija_gpm_1300mhz
 ECO_LEVELS := $(addsuffix _eco1,$(LEVELS))
+ECO_RECORD ?=
 signoff:
 	@mkdir -p build
 	@pids=""; for level in $(LEVELS); do \
@@ -344,7 +363,7 @@ signoff:
 	    wait $$synth || status=1; \
 	    [ $$status -eq 0 ] || exit 1; \
 	    $(MAKE) --no-print-directory signoff-level DESIGN=$$level BUILD_DIR=build/$$level >> build/signoff-$$level.log 2>&1 & base=$$!; \
-	    $(MAKE) --no-print-directory signoff-level DESIGN=$$eco BUILD_DIR=build/$$eco >> build/signoff-$$eco.log 2>&1 || status=1; \
+	    $(MAKE) --no-print-directory signoff-level DESIGN=$$eco BUILD_DIR=build/$$eco $(if $(ECO_RECORD),RECORD=1) >> build/signoff-$$eco.log 2>&1 || status=1; \
 	    wait $$base || status=1; \
 	    exit $$status ) & \
 	  pids="$$pids $$!"; \

@@ -249,6 +249,9 @@ if {$ready_after ne $ready_before} {
 report_checks -through [get_ports res_ready] -path_delay max -group_path_count 10 -digits 1 > $flow(reports)/eco1_res_ready_placed.rpt
 puts "eco1: worst setup slack through res_ready before routing [format %.1f [get_property [lindex [find_timing_paths -through [get_ports res_ready] -path_delay max] 0] slack]] ps"
 
+# The placed and repaired patch before routing, for the res_ready report
+write_db $flow(build)/eco1_placed.odb
+
 # ROUTING
 set added {}
 set resized {}
