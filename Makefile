@@ -67,8 +67,8 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_BASE    := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f) design.json
 $(ECO_SRC)/.inputs: FORCE
 	@mkdir -p $(ECO_SRC)
-	@sha256sum $(ECO_BASE) $(ECO_PATCHES) scripts/eco_design.py > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "eco-src: inputs changed"; fi
+	@sha256sum $(ECO_BASE) $(ECO_PATCHES) scripts/eco_design.py > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; echo "eco-src: inputs changed"; fi
 $(ECO_SRC)/design.json: $(ECO_SRC)/.inputs
 	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO_SRC)/tests
 	@tar cf - $(ECO_BASE) | tar xf - -C $(ECO_SRC)
@@ -356,6 +356,7 @@ ECO_LEVELS := $(addsuffix _eco1,$(LEVELS))
 ECO_RECORD ?=
 signoff:
 	@mkdir -p build
+	@$(MAKE) --no-print-directory eco-src
 	@pids=""; for level in $(LEVELS); do \
 	  ( status=0; eco=$${level}_eco1; \
 	    $(MAKE) --no-print-directory synth DESIGN=$$eco BUILD_DIR=build/$$eco > build/signoff-$$eco.log 2>&1 & synth=$$!; \
