@@ -372,16 +372,19 @@ def main():
         raise SystemExit(f'eco_patch: neighbours named for registers that are not new: {extra}')
     print(f'eco_patch: {len(new_registers)} new registers: {" ".join(new_registers)}')
 
-    # Where the routed netlist carries a function on several nets (a buffer tree), a new load goes on the
-    # net of the strongest driver, so that a small gate on a timed path such as res_ready's is not loaded.
-    # Delay cells come last, and a port's own net is never taken, so that no input port gains a pin.
+    # Where the routed netlist carries a function on several nets (a buffer tree), a new load goes on a
+    # buffer's net before the source gate's, so that a small gate on a timed path such as res_ready's is
+    # not loaded, and on the buffer with the fewest loads for its strength, so that a wide enable net near
+    # its slew limit is not loaded either. Delay cells come last, and a port's own net is never taken, so
+    # that no input port gains a pin.
     def preference(net):
         master = base.cells[base.driver[net][0]][0]
+        sinks = len(base.sinks.get(net, []))
         if function(master).startswith('HB'):
-            return (1, 0.0, 0, net)
+            return (1, 0, 0, 0.0, net)
         match = re.search(r'x(\d+)(?:p(\d+))?f?_ASAP7', master)
-        drive = float(f'{match.group(1)}.{match.group(2) or 0}') if match else 0.0
-        return (0, -drive, -len(base.sinks.get(net, [])), net)
+        drive = float(f'{match.group(1)}.{match.group(2) or 0}') if match else 0.33
+        return (0, int(sinks > 40), 0 if BUFFERS.match(function(master)) else 1, sinks / drive, net)
 
     def candidate(net):
         source = base.driver.get(net)
@@ -599,6 +602,11 @@ def main():
           f'{len(taken_by_value)} by value')
     for net, found in taken_by_value:
         print(f'eco_patch: by value {net} -> {found}')
+    loaded = sorted({n for _, _, inputs, _ in gates for n in inputs.values() if not n.startswith(f'{args.prefix}_net_')}
+                    | {data for _, _, _, data, _ in flops if not data.startswith(f'{args.prefix}_net_')})
+    for net in loaded:
+        master = base.cells[base.driver[net][0]][0] if base.driver.get(net, ('PORT',))[0] != 'PORT' else 'port'
+        print(f'eco_patch: loads {net}, driven by {master}, {len(base.sinks.get(net, []))} sinks before')
     for cell, master, inputs, out in gates:
         print(f'eco_patch: copied {cell} {master} ' + ' '.join(f'{p}={n}' for p, n in inputs.items()) + f' -> {out}')
     for inst, neighbour, neighbour_inst, data, qn in flops:
