@@ -214,8 +214,8 @@ $(STAMPS)/eco: $(BUILD_DIR)/6_final.odb FORCE
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS); rm -f $(BUILD_DIR)/eco_access_pins.txt; \
 	for attempt in 1 2 3; do \
-	  echo "eco: running (attempt $$attempt)"; \
-	  if env ECO_START=6_final.odb $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1; then exit 0; fi; \
+	  echo "eco: running (attempt $$attempt)"; mkdir -p build; \
+	  if env ECO_START=6_final.odb flock build/.eco.lock $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1; then exit 0; fi; \
 	  cp $(LOGS)/eco.log $(LOGS)/eco_attempt$$attempt.log; \
 	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/eco.log); \
 	  if [ -z "$$pins" ]; then tail -40 $(LOGS)/eco.log; echo "eco: failed, see $(LOGS)/eco.log"; exit 1; fi; \
@@ -235,7 +235,7 @@ $(ECO_BASE_PARASITICS)/parasitics/SS.spef: $(STAMPS)/eco_base
 	@test -f $@ && test -f $(ECO_BASE_PARASITICS)/parasitics/FF.spef || { echo "eco: no base parasitics in $(ECO_BASE_PARASITICS)"; exit 1; }
 $(STAMPS)/eco: $(BUILD_DIR)/1_synth.v $(STAMPS)/eco_base FORCE
 	$(call stamp,eco,$< $(STAMPS)/eco_base $(COMMON_TCL) flow/hold.tcl flow/routed.tcl flow/scan.tcl flow/eco1.tcl flow/eco_patch.py flow/eco1_registers.tcl $(CONSTRAINTS),COMMON|TIMING REPAIR|ROUTING)
-# The detailed route of a round takes about 15 GB, so two ECO levels take turns (flock)
+# The detailed route of a round takes about 15 GB, so every ECO round, the base levels' too, takes turns (flock)
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco $(ECO_BASE_PARASITICS)/parasitics/SS.spef
 	@mkdir -p build
 	$(call run,eco,env ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS)/parasitics flock build/.eco.lock $(OPENROAD) flow/eco1.tcl)

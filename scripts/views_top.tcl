@@ -5,7 +5,9 @@ set library_max $::env(VIEWS_LIB_MAX)
 set library_min $::env(VIEWS_LIB_MIN)
 set block_result $::env(VIEWS_BLOCK)
 set work $::env(VIEWS_WORK)
-set limits $flow(root)/signoff/$flow(level).limits.toml
+# An ECO level includes its base level's locked limits
+set limits_level [expr {[info exists flow(eco_base)] ? $flow(eco_base) : $flow(level)}]
+set limits $flow(root)/signoff/$limits_level.limits.toml
 set configuration $flow(root)/signoff/$flow(level).toml
 # Liberty's rounding may leave a model up to 1 ps ahead of the block; more fails. A model more than
 # 10 ps behind the block is listed.
