@@ -9,8 +9,15 @@ reviewed the same way by one reviewer who had no part in it, with the
 requirements, the plan and the tree stage's scripts (cases 17 to 21). The
 specification's section on the 1.30 GHz speed grade was reviewed in one pass
 against its budgets, with the requirements, the plan and release 1.1's
-records (cases 22 to 25). Each row gives the failing case, the fix that the
-specification now carries, and the test or run that shows it handled. Bench
+records (cases 22 to 25). The specification's section on functional ECO 1
+was reviewed in one pass through ordinary operation, limits, errors and mode
+changes, with the requirements, the plan and the specification (cases 26 to
+28). It found the flag's logic sound in every case it traced, among them a
+clamp in the first beat, the last beat and the second half of a 64x64
+original, a descriptor taken before its original is complete, and a core or
+ring reset in mid-load, so its findings concern how the ECO is made. Each row
+gives the failing case, the fix that the specification now carries, and the
+test or run that shows it handled. Bench
 runs are named by their plusargs in design.json.
 
 .. list-table::
@@ -220,4 +227,45 @@ runs are named by their plusargs in design.json.
        class cannot close.
      - run record Speed grade report (the class's paths) and run record
        Speed grade closure (the class at each stage)
-
+   * - 26
+     - Timing and hold repair come after detailed routing and fill. Each new
+       scan flop makes two short scan links that are hold-critical in shift
+       at FF, and cells added once fill has taken the free sites and the last
+       route is done cannot be legalized or keep unrouted nets.
+     - medium
+     - One ECO round in the usual order: fill removed, the edit, new cells
+       legalized with every existing cell locked, setup and hold repair with
+       sign-off's parasitics of the base level, the wires of changed nets
+       removed, incremental global route, detailed route and fill.
+     - run record Functional ECO 1 at both ECO levels: no open net after the
+       last route, DRC and LVS as the base level's, at most 100 cells added
+       (goal ``cells_added``); hold at FF on every new scan link, as the ECO
+       stage reports it
+   * - 27
+     - Copying cones back to ports loads ``res_ready`` again. The new bit-63
+       flops of the output register and skid entries load under enables built
+       from ``res_ready``, and a second copy of that logic from the pin would
+       load the path that failed by 56.1 ps at 769 ps before the grade's
+       repair.
+     - medium (high at 769 ps)
+     - The patch reuses every net whose cone the routed netlist already
+       holds, so the new bits take the enables and selects of their bit-62
+       neighbours and only the data path is new. An input is read at its port
+       buffer's output, not at the port's net. ``res_data[63]`` becomes a
+       timed output with the result port's budget.
+     - ``res_ready`` paths timed before routing and at sign-off at both ECO
+       levels against release 1.2's (``scripts/res_ready.tcl``); the ECO
+       stage's check that ``res_ready``'s net and its port buffer's net gain
+       no pin; sign-off at 769 ps of ``tarija_gpm_1300mhz_eco1``
+   * - 28
+     - "The nearest chain" can put a ``clk`` flop into the ``ring_clk`` chain
+       8, which runs through the ring node beside the result queue. The chain
+       then crosses between the clocks without a lockup latch, and the
+       specification's chain lengths no longer hold.
+     - low
+     - New flops join only ``clk`` chains 0 to 7, between two flops on the
+       same clock leaf where possible. The ECO stage stops when the link lies
+       outside chains 0 to 7, and the specification gives the ECO levels'
+       chain lengths.
+     - the scan shift simulation through all nine chains on both ECO
+       netlists, and hold in shift at FF on the new scan links

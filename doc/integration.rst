@@ -340,6 +340,46 @@ on the typical-only SRAM model. 7,001 of its 93,216 logic cells are SLVT
 (7.51%, against the cap of 28%): the 6,012 lane pipeline flops and the cells
 that timing repair chose. The clock tree is LVT, as in release 1.1.
 
+Weight-clamp flag (release 1.3)
+-------------------------------
+
+Release 1.3 adds two ECO levels, ``tarija_gpm_eco1`` and
+``tarija_gpm_1300mhz_eco1``. Each is its base level (``tarija_gpm`` at
+842 ps, ``tarija_gpm_1300mhz`` at 769 ps) with the clamp flag in bit 63 of
+every result, as the specification (section Result) and the interface
+document (section Result word) give it. A core that wants the flag takes an
+ECO level, and a core that does not can keep the release 1.2 level, whose
+bit 63 stays zero.
+
+The ECO levels keep everything else that the core sees: the module name
+``tarija_gpm``, ports, transfer rules, port budgets, outline, pins, power
+grid and clock tree. Each ECO level's clock figures are held to the same
+limits as its base level, including the mean ``clk`` arrival within 10 ps of
+release 1.1's, so that the core's tree needs no change. The views carry the
+level's name and are built into ``build/LEVEL/views/``:
+
+=========================== ================================ ==============================================
+level                       abstract                         timing models
+=========================== ================================ ==============================================
+``tarija_gpm_eco1``         ``tarija_gpm_eco1.lef``          ``tarija_gpm_eco1_SS_max.lib``, ``_SS_min``,
+                                                             ``_FF_max``, ``_FF_min``
+``tarija_gpm_1300mhz_eco1`` ``tarija_gpm_1300mhz_eco1.lef``  ``tarija_gpm_1300mhz_eco1_SS_max.lib``,
+                                                             ``_SS_min``, ``_FF_max``, ``_FF_min``
+=========================== ================================ ==============================================
+
+``make views-commit`` copies the abstract and models to ``views/`` as for
+the other levels, and sign-off compares them with the built ones. Their cell
+is ``tarija_gpm``, so a core reads the views of one level only. The abstract of an ECO level equals its base level's, because
+the ECO moves no pin and changes no outline, so the core's floorplan stays as
+it is. The project's LEF pin check compares it with release 1.1's abstract.
+
+In the models of the base levels ``res_data[63]`` is tied and has no arc. In
+the models of the ECO levels it is a timed output with a clock-to-output arc
+from ``clk``, like the other result bits, and it has the result port's
+budget of 340 ps. The core must therefore time it with the rest of
+``res_data``. The models are built and checked against the block as for the
+other levels (section Timing models).
+
 Streams
 -------
 
@@ -451,3 +491,7 @@ in the release run, which shifted patterns through all nine chains. Seven flops 
 synchronizers and the three stream ready registers, all with asynchronous
 resets. Only the shift mode is constrained. Capture was not timed as a mode
 of its own.
+
+At the ECO levels the nine flops of the clamp flag join chains 0 to 7, and
+chain 8 is unchanged. Their lengths and polarities are those of the scan
+shift check of each ECO level (specification, section Scan).

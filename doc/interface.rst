@@ -62,6 +62,27 @@ Transfer rules
 * ``res_ready`` must be high whenever the receiver has room, and must not wait
   for ``res_valid``. The search is frozen while it is low.
 
+Result word
+-----------
+
+The fields of ``res_data`` are given in the specification, section Result.
+Only bit 63 differs between the levels:
+
+============================ ===================================================
+level                        ``res_data[63]``
+============================ ===================================================
+``tarija_gpm``               zero
+``tarija_gpm_1300mhz``       zero
+``tarija_gpm_eco1``          the job's clamp flag (specification, section
+                             Result)
+``tarija_gpm_1300mhz_eco1``  the same as ``tarija_gpm_eco1``
+============================ ===================================================
+
+At the ECO levels ``res_data[63]`` comes from the result queue's output
+register like the other result bits, is valid with ``res_valid`` and has the
+result port's budget. The port list and the budgets are the same at all four
+levels.
+
 Registers
 ---------
 
@@ -102,6 +123,9 @@ a ring read of a counter while the core counts   The read returns a copy taken b
                                                  request is present.
 a core reset during a hold                       The reset reaches every register behind the clock gates,
                                                  and the hold clears with it.
+a descriptor before its original is complete     At the ECO levels the flag still covers all beats of
+                                                 the original, because the sequencer reads it when the
+                                                 job's search starts, which waits for the last beat.
 ================================================ =========================================================
 
 Resets
@@ -113,3 +137,7 @@ running, and a ring reset returns the control register to its default while
 the core keeps working. The first transfer after either reset is accepted as
 the start of new traffic: after a core reset, beat 0 of the first new job on
 each stream; after a ring reset, byte 0 of a frame.
+
+At the ECO levels a job lost in a core reset takes its clamp flag with it, so
+the results of the first jobs after the reset carry only the flags of those
+jobs.

@@ -118,8 +118,15 @@ bits     field
 [57:42]  refined vector y, signed 16-bit quarter samples (sy + oy)
 [61:58]  job tag
 [62]     partition index
-[63]     zero
+[63]     clamp flag at the ECO levels, zero at ``tarija_gpm`` and
+         ``tarija_gpm_1300mhz``
 ======== ===================================================
+
+The clamp flag is set on both results of a job when at least one of its
+W x H original weights was above 8, and is clear on both results of every
+other job. It is carried only by the ECO levels ``tarija_gpm_eco1`` and
+``tarija_gpm_1300mhz_eco1`` (see Functional ECO 1). The levels of release
+1.2 stay as released and keep bit 63 at zero.
 
 Streams
 ~~~~~~~
@@ -457,6 +464,20 @@ no ASAP7 scan flop has one and the flow builds no mux-D scan:
 The RTL declares the scan ports with ``scan_out`` tied low, and the flow
 stitches the chains.
 
+At the ECO levels the nine flops of the clamp flag join chains 0 to 7 only,
+so those chains hold 8,995 flops in all and chain 8 keeps its 131.
+The lengths of each chain are those of the scan shift check on the level's
+netlist:
+
+============================ ================================= =======
+level                        chains 0 to 7                     chain 8
+============================ ================================= =======
+``tarija_gpm``               1,123 or 1,124 each (8,986)       131
+``tarija_gpm_1300mhz``       1,123 or 1,124 each (8,986)       131
+``tarija_gpm_eco1``          1,123 to 1,127 (8,995)            131
+``tarija_gpm_1300mhz_eco1``  not yet built                     131
+============================ ================================= =======
+
 Throughput
 ----------
 
@@ -684,3 +705,150 @@ Release 1.1's routed database timed at 769 ps fails 672 endpoints by at most
 follow at 51 ps (run record Speed grade report). The SLVT flops and SLVT in
 repair close every class without an RTL change (run record Speed grade
 closure).
+
+Functional ECO 1
+----------------
+
+Release 1.3 adds the clamp flag in bit 63 of each result (see Result) as a
+functional ECO on the routed databases of both released levels. The ring's
+clamp counter and weight-error bit are global, so without the flag the core
+cannot tell which CU's results rest on clamped weights. Costs, vectors, tags,
+the ring's registers, the port list and the port budgets do not change.
+
+============================ ======================== ======= ===========================================
+ECO level                    base level               ``clk`` sign-off configuration
+============================ ======================== ======= ===========================================
+``tarija_gpm_eco1``          ``tarija_gpm``           842 ps  ``signoff/tarija_gpm_eco1.toml``
+``tarija_gpm_1300mhz_eco1``  ``tarija_gpm_1300mhz``   769 ps  ``signoff/tarija_gpm_1300mhz_eco1.toml``
+============================ ======================== ======= ===========================================
+
+Both ECO levels keep the top module ``tarija_gpm`` and all settings of their
+base level. The base levels are built and signed off by the same
+``make signoff`` as in release 1.2.
+
+Logic
+~~~~~
+
+The flag follows the job from the loader's record to the result port:
+
+* Each of the loader's two job records has a flag (``rec_clamp``). It is
+  cleared when the record is created and set by every original beat written
+  for that record with a weight above 8, from the ``weight_over`` terms that
+  also feed the clamp counter.
+* The sequencer can take a descriptor before its original is complete, so it
+  does not copy the flag with the descriptor. It reads the head record's flag
+  into ``job_clamp`` when the search of the job starts, which waits for the
+  original.
+* The round queue carries the flag in bit 100 (``Q_CLAMP``) beside the tag and
+  partition. The compare takes it into ``result_clamp``, which drives
+  ``rq_data[63]`` for both partitions.
+* Bit 63 of the two skid entries and of the output register is loaded under
+  the same enables and selects as bit 62, and the output register drives
+  ``res_data[63]``.
+
+That makes nine new flops. Each takes the clock net and scan-enable net of a
+neighbour, a released flop of the same register group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - new flops
+     - module
+     - neighbours
+   * - ``rec_clamp[0]``, ``rec_clamp[1]``
+     - ``gpm_loader``
+     - ``rec_org_done[0]``, ``rec_org_done[1]``
+   * - ``job_clamp``
+     - ``gpm_sequencer``
+     - ``job_big``
+   * - ``queue[0][100]``, ``queue[1][100]``
+     - ``gpm_sequencer``
+     - ``queue[0][99]``, ``queue[1][99]``
+   * - ``result_clamp``
+     - ``gpm_sequencer``
+     - ``result_part``
+   * - ``skid_entry0[63]``, ``skid_entry1[63]``
+     - ``gpm_ports``
+     - ``skid_entry0[62]``, ``skid_entry1[62]``
+   * - ``out_data[63]``
+     - ``gpm_ports``
+     - ``out_data[62]``
+
+Each new flop and its neighbour must share a clock in the patched RTL's
+synthesis, and the ECO stage stops if they do not (the pairs are listed in
+``flow/eco1_registers.tcl``).
+
+Patched copy
+~~~~~~~~~~~~
+
+The RTL, model, testbench and cases of release 1.2 stay as they are, so that
+make still rebuilds the base levels' databases. The changes are patches in
+``eco/`` (RTL, model, testbench, cases). ``make eco-src`` copies the released
+sources to ``build/eco1``, applies the patches in order and writes a design
+file that names the copy's files. Both ECO levels synthesize the copy with the
+flow's synthesis script.
+
+The ECO round
+~~~~~~~~~~~~~
+
+The ECO is one round in ``flow/eco1.tcl`` on the base level's routed database
+(``build/BASE/6_eco.odb``), which make builds for the base level:
+
+* A sign-off run of the base level limited to extraction gives its
+  parasitics at SS and FF, and the round times with them the nets that the
+  patch leaves unchanged.
+* ``flow/eco_patch.py`` compares the routed netlist with the patched
+  synthesis. A net whose structure (its cone back to registers, SRAMs, ports
+  and ties, with buffers, drive strength and Vt left out) or simulated value
+  the routed netlist already holds is reused, and the remaining gates of the
+  new cones are copied. An input is read at its port buffer's output rather than
+  at the port's net, and the enables and selects of the bit-62 flops serve
+  the new bits, so ``res_ready`` needs no new pin. Gates left without a load
+  are removed, which takes out the tie cell of ``res_data[63]``.
+* Fill is removed. Each new flop is an ``SDFHx1_ASAP7_75t_L`` placed at its
+  neighbour, on the neighbour's clock net and scan-enable net, and each copied
+  gate starts at the mean place of the cells it connects. The new cells are
+  legalized with every existing cell locked.
+* Each new flop is stitched into a chain ahead of the nearest flop on its
+  clock leaf, preferring one whose chain predecessor is on that leaf too, so
+  that both new links stay short. Where the leaf offers no link, it goes ahead
+  of the nearest flop clocked from ``clk``. The stage stops when the link lies
+  outside chains 0 to 7 or when the new flop is not clocked from ``clk``.
+* Setup and electrical repair run under the flow's constraints, which leave
+  ``scan_en`` free and so cover both modes. They may only buffer nets that
+  reach a new cell, and existing cells keep their masters, so the released
+  paths stay as they are.
+* Hold at FF is repaired on the D and SI pins of each new flop and on the SI
+  pin that follows it in its chain, with delay cells
+  (``HB1xp67_ASAP7_75t_L``) at the load pin up to the flow's hold margin of
+  10 ps. The stage reports the hold slack of each of these pins.
+* The stage compares the pins on ``res_ready``'s net and on its port
+  buffer's output net with those before the patch, and stops if they differ.
+* The wires of all nets on an added cell are removed. Incremental global
+  route, detailed route and fill follow, and the result is saved as the ECO
+  level's ``6_eco.odb``, from which its GDS and views are written.
+
+The stage writes its added, removed and resized cells and its scan links to
+``eco1_cells.txt`` and the router's markers to ``eco1_drc.rpt``. It reports
+the ``res_ready`` paths before the edits (``eco1_res_ready_before.rpt``) and
+after repair, before routing (``eco1_res_ready_placed.rpt``), all in the
+level's reports folder.
+
+Sign-off
+~~~~~~~~
+
+Each ECO level has its own configuration. It includes the base level's locked
+limits, reads the patched copy's design file and bench, and adds:
+
+* a ``[frozen]`` table against the base level's routed database, which holds
+  ports, pins, pin order, outline, placement and the clock tree. Logic,
+  netlist and layers are not frozen, because the block has no spare cells.
+* at most 100 cells added, repair and hold cells included, and no existing
+  cell moved.
+* hand-off views that carry the level's name.
+
+The other limits are the base level's, including the clock-tree figures and
+the throughput. ``make signoff`` synthesizes each ECO level's copy while its
+base level builds, runs the round once the base level's routed database is
+there, and signs off the ECO level beside its base level.

@@ -1,0 +1,183 @@
+Functional ECO 1
+================
+
+The weight-clamp flag in bit 63 of each result, made as one ECO round on the
+routed databases of release 1.2 (``tarija_gpm`` and ``tarija_gpm_1300mhz``),
+giving the levels ``tarija_gpm_eco1`` and ``tarija_gpm_1300mhz_eco1``. The
+patched RTL is release 1.2's with ``eco/rtl.patch``. All runs use 8 threads.
+
+The patch
+---------
+
+Synthesis of the patched copy gave 88,483 cells against release 1.2's
+88,409, with nine new registers and none removed. ``flow/eco_patch.py``
+compared it with the routed netlist of each level. Its structure match holds
+every one of the 9,124 registers' data inputs between release 1.2's own
+synthesis and its routed database, so buffering, sizing, Vt swaps, pin swaps
+and cloning are all read through. Against the patched synthesis it differs
+on 1,413 registers, lanes among them, because ABC maps the resynthesized
+design differently. The value match (random patterns at 50%, 12% and 88%
+ones) then finds nets that carry the same function in another structure.
+The tool's lines at 842 ps::
+
+    eco_patch: 9 new registers: u_loader.rec_clamp[0] u_loader.rec_clamp[1] u_ports.out_data[63] u_ports.skid_entry0[63] u_ports.skid_entry1[63] u_seq.job_clamp u_seq.queue[0][100] u_seq.queue[1][100] u_seq.result_clamp
+    eco_patch: 34 gates copied, 23 nets of the routed netlist reused by structure, 9 by value
+    eco_patch: output buffer _096710_ takes eco1_net_37 in place of net
+    eco_patch: dead cells removed: _096710__8578
+
+At 769 ps the same 34 gates and nine flops are copied, and the dead tie cell
+is ``_096710__10767``. No new gate reads a port: every input of the copied
+cones is a register, a copied gate or a net that the routed netlist already
+holds.
+
+Round 1 at 842 ps (failed)
+--------------------------
+
+Commit c052473 with the link fix of acfe504. The patch chose, among nets of
+one function, the one driven straight by its source. The stage lines::
+
+    eco1: 82 nets free for repair, 187946 nets and cells kept
+    [INFO RSZ-0098] No setup violations found
+    eco1: 43 cells added, 0 resized, 1 removed, 88 nets routed again
+
+Hold on every new D and SI pin and on each SI pin after a new flop was 15.1
+ps or more at FF without any delay cell. Detailed routing ended with no
+violation, and no DRT-1231 stop occurred. Sign-off of that database
+(``signoff run signoff/tarija_gpm_eco1.toml -j 6``, stopped after the timing
+group, so not a whole run) passed equiv (6 of 6), frozen (7 of 7, with the
+``except`` list allowing 1 placement and 9 clock-tree changes), structure,
+electrical, crossings and lvs, and failed slack::
+
+    FAIL  slack        44 of 45 items passed, 226 s
+            fail setup/func/SS: -0.012346 ns (at least 0), res_ready to u_ports.skid_entry1[55]$_DFFE_PP_/D; 8 of 19254 endpoints miss, by 0.05022 ns in all
+
+Release 1.2 has +16.9 ps on the same path. Its cells are unchanged, but
+three of its nets gained pins from the copied mux gates of the new skid and
+output bits: ``_090200_`` (NOR2x1 on ``res_ready``'s port buffer, 3 to 4
+pins), ``_090217_`` (2 to 3) and ``_095034_`` (NOR2x1 ahead of the skid
+entry 1 enable tree, 2 to 4). These three stages lost 5, 6 and 10 ps. The
+flow's constraints did not show it, since their budget on ``res_ready``
+differs from the specification's, so the round's repair saw no setup miss.
+
+Fix: where the routed netlist carries a function on several nets (a buffer
+tree), the patch now puts a new load on the net of the strongest driver
+(commit bb32ecd). The skid entry 1 bit now reads ``net3764`` (BUFx10, 51
+pins) instead of ``_095034_``'s net, and the output register bit reads the
+buffered selects ``net5040``, ``net5831``, ``net4431`` and ``net4871``.
+
+Round 2 (842 ps passed what ran, 769 ps failed electrical)
+----------------------------------------------------------
+
+Commit dc60b0b, both levels from release 1.2's databases. The patch took the
+buffered copies: skid entry 1 read ``net3764`` (BUFx10, 51 pins) and the
+output register ``net5040``, ``net5831``, ``net4431`` and ``net4871``. Again
+43 cells were added (34 gates, 9 flops), none resized, one tie cell
+removed, 89 nets (842 ps) and 91 nets (769 ps) routed again, no delay cell
+needed and no DRT-1231 stop. Sign-off runs of both databases were stopped
+before mutants, gatesim, drc and the project checks had finished, so they
+are partial. At 842 ps every check that finished passed, among them slack
+(45 of 45), equiv, rtl, frozen, electrical, clocks, power and ir. At 769 ps
+slack passed and electrical failed::
+
+    FAIL  electrical   7 of 13 items passed, 581 s
+            fail slew/func/SS: 20 pins over; worst _095701_/B 0.3319 ns (at most 0.32), _095703_/B 0.3319 ns (at most 0.32)
+            fail slew/func/FF: 34 pins over; worst _095701_/B 0.3455 ns (at most 0.32), _095703_/B 0.3455 ns (at most 0.32)
+
+Both pins are on ``net4843``, an 83-pin enable net of the round queue's
+entry 1, which the patch had taken as the strongest buffer of its function
+for the new ``queue[1][100]`` bit. It gained two pins and was routed again
+from scratch, and its slew went from under to over the 320 ps limit.
+
+Fix (commit 40f63d5): a new load goes on a buffer's net before the source
+gate's, on the buffer with the fewest loads for its strength, and on a net of
+more than 40 loads only where no other carries the function. The patch now
+prints every net it loads with its driver and fanout. At 842 ps the skid
+entry 1 bit reads ``net3768`` (BUFx6f, 4 pins) and no net of more than 36
+pins is loaded. At 769 ps the widest loaded net has 34 pins.
+
+Release run
+-----------
+
+The release run is ``make signoff THREADS=8 ECO_RECORD=1`` from an empty
+build (``/var/cache/tarija_gpm/release13``) at commit 40f63d5, started at
+09:33 and ended by make at 11:47 with a failure. Every stage line of the two
+base levels up to global route equals release 1.2's.
+
+- ``tarija_gpm``: ``SIGNOFF PASS tarija_gpm: 31 passed; not applicable:
+  frozen, antenna, levels``, record held, own scripts passed.
+- ``tarija_gpm_1300mhz``: not signed off. Its ECO stage was killed out of
+  memory in detailed routing (``Killed`` after 16.0 GB at 6 min 47 s of the
+  router's first pass), while ``tarija_gpm_eco1``'s round routed beside it.
+  Only ECO levels took the ECO lock. Every ECO round, the base levels'
+  included, now takes it (commit a717276). So ``tarija_gpm_1300mhz_eco1``
+  was not built, and nothing of release 1.3 is measured at 769 ps.
+- ``tarija_gpm_eco1``: the round's lines::
+
+      eco1: 83 nets free for repair, 187945 nets and cells kept
+      [INFO RSZ-0098] No setup violations found
+      eco1: res_ready nets and pins before res_ready 1 net364 4, after res_ready 1 net364 4
+      eco1: 43 cells added, 0 resized, 1 removed, 89 nets routed again
+
+  No DRT-1231 stop. Sign-off::
+
+      FAIL  rebuilt      1 of 5 items passed, 0 s
+              fail views/tarija_gpm_eco1_SS_max.lib: 3 entries differ ...: tarija_gpm/res_ready/timing/rise_constraint/values (201.92308 against 191.85754), ...
+      PASS  frozen       7 of 7 items passed, 218 s
+      PASS  gatesim      24 of 24 items passed, 837 s
+      PASS  drc          3 of 3 items passed, 881 s
+      PASS  mutants      2 of 2 items passed, 925 s
+      PASS  goals        4 of 4 items passed, 0 s
+      SIGNOFF FAIL tarija_gpm_eco1 (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, record
+
+  The committed views were round 2's, whose ``res_ready`` setup arc the
+  round 3 patch moved by 10 ps. The run's own views are committed at
+  a717276. Own scripts: scan shift through nine chains, clock check at SS
+  and FF, Vt mix, floorplan check and LEF pin check passed. views-top failed
+  because it looked for limits of the ECO level's own name. It now reads the
+  base level's.
+
+Before and after, both from sign-off at 842 ps:
+
+==================================== ================== ====================
+figure                               release 1.2        ``tarija_gpm_eco1``
+==================================== ================== ====================
+setup, func at SS                    +16.9 ps           +14.0 ps
+setup, shift at SS                   +127.5 ps          +127.3 ps
+hold at FF, both modes               +10.0 ps           +8.8 ps
+``res_ready`` worst setup at SS      +16.9 ps           +14.0 ps
+clk insertion (mean arrival, SS)     255.3 ps           255.4 ps
+port-register spread                 16.9 ps            16.9 ps
+worst clock-pin slew at TT           51.6 ps            51.6 ps
+placed cells                         91,368             91,410
+synthesized cells                    88,409             88,483
+SLVT                                 0.39%              0.39%
+power, sustained workload            67.8 mW            67.8 mW
+IR drop                              0.70%              0.70%
+control mutants caught               95%                100%
+==================================== ================== ====================
+
+Frozen figures: 43 cells added, 1 removed (the tie cell ``_096710__8578``),
+0 resized, 0 moved, 107 nets rerouted. ``res_ready`` from
+``scripts/res_ready.tcl``: +16.9 ps on the base database, +16.9 ps on the
+patch before routing (with the base database's extraction) and +14.0 ps at
+sign-off. The 2.9 ps lost at sign-off come from the rerouted enable nets of
+the skid entries.
+
+Rerun at a717276 on the same build (``signoff run signoff/tarija_gpm_eco1.toml
+-j 12 -D layout=6_eco``), with the run's views committed and the views-top
+fix::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tarija_gpm_eco1: 32 passed; not applicable: antenna, levels
+
+``make views-top-selftest`` on the same build: VIEWS TOP PASS at SS and FF,
+494 ports, none more than 1.0 ps ahead of the block, and the self-test caught
+all three spoiled models. No stage was redone, but the pass is not one clean
+``make signoff`` at one commit.
+
+What is left: the whole grade and its ECO level, ``--release`` at
+every level, and a clean ``make signoff`` at one commit. Mutants of the
+patched RTL were drawn by sign-off's own rule, and which of them fall in the
+flag's logic was not read. The hand mutants of the flag (not cleared at
+creation, cleared at release, copied with the descriptor, set on the head
+record) each fail the patched bench.

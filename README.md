@@ -8,7 +8,10 @@ the partition against its 8-tap interpolated prediction. It is one flat ASAP7
 block, `tarija_gpm`, clocked at 842 ps (1.188 GHz), with eight 256x64 SRAMs and
 four candidate lanes. Its speed grade `tarija_gpm_1300mhz` is the same block,
 RTL, outline and pins closed at 769 ps (1.30 GHz), for cores binned at that
-clock.
+clock. Release 1.3 adds the ECO levels `tarija_gpm_eco1` and
+`tarija_gpm_1300mhz_eco1`, made by a functional ECO on the routed databases
+of those two levels, which set bit 63 of both results of a job when one of
+its weights was above 8.
 
 <img src="runs/img/route.png" width="600" alt="routed tarija_gpm">
 
@@ -64,12 +67,36 @@ the grade's column gives its target where it differs. Sign-off figures are in
 | hand-off views | LEF and Liberty equal to what the flow builds | `rebuilt` 5 of 5 | `rebuilt` 5 of 5 | met |
 | timing models against the block | no port check more than 1 ps optimistic | within 0.45 ps of the block on all 494 budgeted ports at SS and FF (`make views-top`) | within 0.53 ps on all 494 at SS and FF | met |
 
+The ECO levels are held to their base level's limits and to the ECO's
+targets (specification, section Functional ECO 1):
+
+| target | specification | `tarija_gpm_eco1`, measured | `tarija_gpm_1300mhz_eco1`, measured |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS and own scripts pass | SIGNOFF PASS, 32 passed (frozen and record judged), on the release run's build of 40f63d5 rerun at a717276 with that run's views; own scripts pass (record `runs/eco1.rst`) | not built: the base grade's ECO round was killed out of memory in that run |
+| setup at SS with 5% OCV, both modes | slack at least 0 at the base level's period | +14.0 ps func (release 1.2 +16.9), +127.3 ps shift | not built |
+| hold at FF, both modes | slack at least 0, also on the new scan links | +8.8 ps (release 1.2 +10.0); new D and SI pins and links 15.1 ps or more at FF in the ECO stage | not built (round 2, from release 1.2's database: no delay cell needed) |
+| cells added, cells moved | at most 100, none | 43 added (34 gates, 9 flops), 1 removed, 0 resized, 0 moved, 107 nets rerouted | not built (round 2: 43 added) |
+| `res_ready` worst setup slack | against release 1.2's | +14.0 ps at sign-off, +16.9 ps on the patch before routing, +16.9 ps in release 1.2; its nets gain no pin | not built (release 1.2: +27.4 ps) |
+| clamp flag, bit-exact results | all results of the 12 bench runs on RTL and netlists | bench 16 of 16 and gatesim 24 of 24 pass; cu32 7,186 cycles | bench passes on the patched RTL (CI); netlists not built |
+| power, sustained workload | none | 67.8 mW (release 1.2: 67.8 mW), IR 0.70% | not built |
+
 Figures that pass through the SRAMs rest on its typical-only Liberty view and
 are estimates.
 
 ## What is open
 
-- `signoff/pending` is empty: nothing that sign-off measures fails.
+- Release 1.3 is not made. `tarija_gpm_eco1` passes sign-off, but not from
+  one clean `make signoff` at one commit, and `tarija_gpm_1300mhz_eco1` has
+  not been built: in the release run the grade's own ECO round was killed out
+  of memory beside `tarija_gpm_eco1`'s round. Every ECO round now takes one
+  lock. `--release` was not run at any level for 1.3 (record `runs/eco1.rst`,
+  row in `signoff/pending`).
+- The ECO round repairs under the flow's constraints, whose `res_ready`
+  budget is not the specification's, so it cannot see a `res_ready` loss; the
+  first round lost 29 ps there and only sign-off showed it.
+  `scripts/res_ready.tcl` reports those paths before routing and at sign-off.
+- The ECO levels' fault (`late_lane_hold`) and the lane token proof read the
+  released RTL, not the patched copy.
 - The timing models' setup and hold arcs are scalar, taken at the slew of
   the specification's driver, and the models hold the functional mode only
   (record `runs/views_bound.rst`).
@@ -111,22 +138,26 @@ and its self-test; the lane token proof and its self-test; and the flow
 through placement with the placement gate, the floorplan check, their
 self-tests and the early sign-off, for `tarija_gpm` and, side by side, for the
 speed grade `tarija_gpm_1300mhz` (its placed database, early sign-off and
-floorplan check). It ends
+floorplan check). For the ECO levels it applies the patches (`make eco-src`),
+runs lock, design and bench on the patched copy and the early sign-off on
+each ECO level's synthesized netlist. It ends
 with a line `N passed, N failed`. The freeze check's own fault
 (`late_lane_hold`) is planted by the whole `signoff` run.
 
 `make signoff` builds and signs off both levels side by side from the same
 RTL, each in its own build folder (`build/tarija_gpm/` and
-`build/tarija_gpm_1300mhz/`): synthesis to GDS including the ECO round, the
-hand-off views (GDS, LEF, late and early Liberty at SS and FF, netlist, SPEF,
-SDC), the whole `signoff` configuration of the level, and then the level's
+`build/tarija_gpm_1300mhz/`), and each level's ECO level beside it
+(`build/tarija_gpm_eco1/`, `build/tarija_gpm_1300mhz_eco1/`), whose ECO round
+starts from the base level's routed database. Each level gets synthesis to
+GDS including its ECO round, the hand-off views (GDS, LEF, late and early
+Liberty at SS and FF, netlist, SPEF, SDC), the whole `signoff` configuration of the level, and then the level's
 own checks (`make -f scripts/checks.mk check-own`: scan shift through every
 chain, clock insertion delay, port-register spread and the mean clock arrival
 against release 1.1's at SS and FF, Vt mix; the floorplan check; the LEF pin
 check against release 1.1's abstract; the views at an integrating level with
-their self-test). Then it runs the checks of the RTL itself, which are the
-same for both levels: the four-state reset simulation, the freeze check and
-the lane token proof. `RECORD=1` renews the levels' rows of
+their self-test). Then it runs the checks of the released RTL, which serve
+both base levels: the four-state reset simulation, the freeze check and the
+lane token proof. `RECORD=1` renews the levels' rows of
 `runs/signoff.csv`; without it sign-off's `record` check holds each level to
 them. One level alone: `make signoff-level DESIGN=tarija_gpm_1300mhz`. For
 `tarija_gpm` alone, on 8 threads, a clean build took 1 h 37 min to
@@ -153,8 +184,9 @@ made at run time under `build/`.
 | `formal/` | the lane token proof: its SymbiYosys script and the harness bound into every lane |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated case sets, the hand-worked results and the patch of the sign-off fault |
+| `eco/` | the patches of functional ECO 1 (RTL, model, testbench, cases), which `make eco-src` applies to a copy under `build/eco1/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own (`flow.sdc`); the core clock period comes from the level (`CLK_PERIOD_PS`) |
-| `flow/` | the Tcl flow library, the block's setup, floorplan, clock, power grid and ECO files (`flow/tarija_gpm/`), and the speed grade's setup, which holds only what differs (`flow/tarija_gpm_1300mhz/`) |
+| `flow/` | the Tcl flow library, the block's setup, floorplan, clock, power grid and ECO files (`flow/tarija_gpm/`), the speed grade's setup, which holds only what differs (`flow/tarija_gpm_1300mhz/`), and the ECO levels' setups with the ECO stage (`flow/eco1.tcl`) |
 | `scripts/` | landing checks and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, model notes |
