@@ -236,9 +236,19 @@ $(ECO_BASE_PARASITICS)/parasitics/SS.spef: $(STAMPS)/eco_base
 $(STAMPS)/eco: $(BUILD_DIR)/1_synth.v $(STAMPS)/eco_base FORCE
 	$(call stamp,eco,$< $(STAMPS)/eco_base $(COMMON_TCL) flow/hold.tcl flow/routed.tcl flow/scan.tcl flow/eco1.tcl flow/eco_patch.py flow/eco1_registers.tcl $(CONSTRAINTS),COMMON|TIMING REPAIR|ROUTING)
 # The detailed route of a round takes about 15 GB, so every ECO round, the base levels' too, takes turns (flock)
-$(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco $(ECO_BASE_PARASITICS)/parasitics/SS.spef
+$(BUILD_DIR)/eco1_round1.odb: $(STAMPS)/eco $(ECO_BASE_PARASITICS)/parasitics/SS.spef
 	@mkdir -p build
 	$(call run,eco,env ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS)/parasitics flock build/.eco.lock $(OPENROAD) flow/eco1.tcl)
+# The second round repairs what still misses with sign-off's extraction of the first round's routed
+# database, in which the patch's nets have their wires; where nothing misses it keeps the first round's
+ECO_ROUND1_PARASITICS := $(BUILD_DIR)/round1_parasitics
+$(ECO_ROUND1_PARASITICS)/parasitics/SS.spef: $(BUILD_DIR)/eco1_round1.odb
+	$(call run,eco_round1_parasitics,signoff run $(SIGNOFF) --only parasitics -D layout=eco1_round1 -j $(THREADS) --out $(ECO_ROUND1_PARASITICS))
+	@test -f $@ && test -f $(ECO_ROUND1_PARASITICS)/parasitics/FF.spef || { echo "eco: no round 1 parasitics in $(ECO_ROUND1_PARASITICS)"; exit 1; }
+$(STAMPS)/eco_round2: $(STAMPS)/eco FORCE
+	$(call stamp,eco_round2,$< $(COMMON_TCL) flow/routed.tcl flow/eco1_round2.tcl $(CONSTRAINTS),COMMON|TIMING REPAIR|ROUTING)
+$(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco_round2 $(ECO_ROUND1_PARASITICS)/parasitics/SS.spef
+	$(call run,eco_round2,env ECO_ROUND1_PARASITICS=$(ECO_ROUND1_PARASITICS)/parasitics flock build/.eco.lock $(OPENROAD) flow/eco1_round2.tcl)
 endif
 eco: $(BUILD_DIR)/6_eco.odb
 

@@ -6,11 +6,12 @@ source $flow(scripts)/eco.tcl
 set_thread_count $flow(threads)
 read_libraries
 read_db $::env(ECO_BASE_DB)
+# The tree is built: the constraints propagate the clocks only when they are read after this is set
+set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics
 set_flow_dont_use
 unset_dont_use $flow(hold_buffers)
-set ::clock_tree_built 1
 set_routing_layers -signal $flow(route_layers) -clock $flow(clock_layers)
 set block [ord::get_db_block]
 
@@ -283,7 +284,7 @@ detailed_route -output_drc $flow(reports)/eco1_drc.rpt -verbose 1
 filler_placement [fill_masters]
 
 # RECORD
-set out [open $flow(reports)/eco1_cells.txt w]
+set out [open $flow(reports)/eco1_round1_cells.txt w]
 foreach inst $added { puts $out "added [$inst getName] [[$inst getMaster] getName]" }
 foreach inst $resized { puts $out "resized [$inst getName] [dict get $existing [$inst getName]] [[$inst getMaster] getName]" }
 foreach name $eco_removed { puts $out "removed $name" }
@@ -292,5 +293,5 @@ close $out
 
 estimate_parasitics -global_routing
 report_stage eco1
-save_stage 6_eco
-write_def $flow(build)/6_eco.def
+# The second round (flow/eco1_round2.tcl) starts from this database with its sign-off extraction
+save_stage eco1_round1
