@@ -792,8 +792,10 @@ flow's synthesis script.
 The ECO round
 ~~~~~~~~~~~~~
 
-The ECO is one round in ``flow/eco1.tcl`` on the base level's routed database
-(``build/BASE/6_eco.odb``), which make builds for the base level:
+The ECO is a first round in ``flow/eco1.tcl`` on the base level's routed
+database (``build/BASE/6_eco.odb``), which make builds for the base level,
+and a second round in ``flow/eco1_round2.tcl`` on the first round's routed
+database. The first round:
 
 * A sign-off run of the base level limited to extraction gives its
   parasitics at SS and FF, and the round times with them the nets that the
@@ -816,7 +818,8 @@ The ECO is one round in ``flow/eco1.tcl`` on the base level's routed database
   of the nearest flop clocked from ``clk``. The stage stops when the link lies
   outside chains 0 to 7 or when the new flop is not clocked from ``clk``.
 * Setup and electrical repair run under the flow's constraints, which leave
-  ``scan_en`` free and so cover both modes. They may only buffer nets that
+  ``scan_en`` free and so cover both modes, with the clocks propagated
+  through the tree. They may only buffer nets that
   reach a new cell, and existing cells keep their masters, so the released
   paths stay as they are.
 * Hold at FF is repaired on the D and SI pins of each new flop and on the SI
@@ -826,14 +829,38 @@ The ECO is one round in ``flow/eco1.tcl`` on the base level's routed database
 * The stage compares the pins on ``res_ready``'s net and on its port
   buffer's output net with those before the patch, and stops if they differ.
 * The wires of all nets on an added cell are removed. Incremental global
-  route, detailed route and fill follow, and the result is saved as the ECO
-  level's ``6_eco.odb``, from which its GDS and views are written.
+  route, detailed route and fill follow, and the result is saved as
+  ``eco1_round1.odb``.
 
-The stage writes its added, removed and resized cells and its scan links to
-``eco1_cells.txt`` and the router's markers to ``eco1_drc.rpt``. It reports
-the ``res_ready`` paths before the edits (``eco1_res_ready_before.rpt``) and
-after repair, before routing (``eco1_res_ready_placed.rpt``), all in the
-level's reports folder.
+The first round repairs before the patch's nets have wires: the base
+database's extraction holds none for the new nets and only the old wires for
+nets that gained a pin. So a second round follows:
+
+* A sign-off run of the ECO level limited to extraction, on
+  ``eco1_round1.odb``, gives parasitics in which every net of the patch has
+  its wires.
+* The round times, under the flow's constraints with propagated clocks, the
+  paths through an output of a new cell and into a new flop's D pin, and the
+  hold of the new D and SI pins and of the SI pin after each new flop.
+* Where a setup path there misses, setup repair runs with every existing cell
+  and every net that reaches no new cell held, so only the patch's own cells
+  can be resized or buffered. Hold below the margin gets delay cells as in
+  the first round. The changed cells are legalized with all others locked,
+  the ``res_ready`` pins are compared again, and the wires of the changed
+  cells' nets are routed again, followed by fill.
+* Where nothing misses, the first round's database stands unchanged. The
+  result is the ECO level's ``6_eco.odb``, from which its GDS and views are
+  written.
+
+The rounds write the added, removed and resized cells against the base
+database and the scan links to ``eco1_cells.txt`` (the first round's own list
+is ``eco1_round1_cells.txt``, the second's ``eco1_round2_cells.txt``) and the
+router's markers to ``eco1_drc.rpt`` and ``eco1_round2_drc.rpt``. They report
+the ``res_ready`` paths before the edits (``eco1_res_ready_before.rpt``),
+after the first round's repair, before routing (``eco1_res_ready_placed.rpt``),
+and before and after the second round's repair
+(``eco1_round2_res_ready_before.rpt``, ``eco1_round2_res_ready_placed.rpt``),
+all in the level's reports folder.
 
 Sign-off
 ~~~~~~~~

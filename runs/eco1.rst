@@ -175,6 +175,51 @@ fix::
 all three spoiled models. No stage was redone, but the pass is not one clean
 ``make signoff`` at one commit.
 
+Round 3 at 769 ps (failed slack)
+--------------------------------
+
+Commit bda6ebb, ``make eco views DESIGN=tarija_gpm_1300mhz_eco1`` on release
+1.2's grade database (the grade's ECO round of the release run had been
+killed). The round's lines::
+
+    eco1: 84 nets free for repair, 191622 nets and cells kept
+    [INFO RSZ-0098] No setup violations found
+    eco1: res_ready nets and pins before res_ready 1 net364 3, after res_ready 1 net364 3
+    eco1: worst setup slack through res_ready before routing 64.3 ps
+    eco1: 43 cells added, 0 resized, 1 removed, 91 nets routed again
+
+No DRT-1231 stop. Its views were committed at bf06632. Sign-off of that
+database (``signoff run signoff/tarija_gpm_1300mhz_eco1.toml -j 4 -D
+layout=6_eco``, stopped after the bench group) failed slack only among the
+checks that finished::
+
+    FAIL  slack        44 of 45 items passed, 576 s
+            fail setup/func/SS: -0.004709 ns (at least 0), res_ready to u_ports.skid_entry1[63]$_DFFE_PP_/D; 1 of 19262 endpoints miss, by 0.004709 ns in all
+
+The path runs from ``res_ready`` through the skid entry 1 enable
+(``_095034_``), its clone ``clone10612`` and ``rebuffer10610`` (BUFx2, one
+load before the patch), which the patch loads, into two new gates
+(``eco1_cell_46`` NOR2x1, ``eco1_cell_48`` AO21x1, both LVT). The round had
+seen +64.3 ps there, for two causes found by timing the placed patch again:
+
+* The round read its constraints before marking the clock tree built, so its
+  repair and hold checks ran with ideal clocks. Launch latency of 273 ps
+  against 230 ps at the capturing flop was missing: 43 ps.
+* The new nets have no wires in the base database's extraction, and
+  ``rebuffer10610``'s net only its old ones. With sign-off's
+  parasitics of the routed round, the three stages took 40 ps more than
+  before routing (load on ``rebuffer10610`` 2.5 fF before, 5.5 fF after;
+  on the new gates 0.5 fF before, 1.8 and 3.0 fF after).
+
+Fix (commit c62768d): the first round reads its constraints after marking
+the tree built. A second round (``flow/eco1_round2.tcl``) reads sign-off's
+extraction of the first round's routed database and repairs the paths
+through the patch that still miss, with every existing cell and every other
+net held; where nothing misses, the first round's database stands. The
+flow's constraints read the launch of ``res_ready`` 10 ps later than
+sign-off does (the mean clock arrival with both corners loaded), so the
+rounds' figures on that port are 10 ps worse than sign-off's.
+
 What is left: the whole grade and its ECO level, ``--release`` at
 every level, and a clean ``make signoff`` at one commit. Mutants of the
 patched RTL were drawn by sign-off's own rule, and which of them fall in the
