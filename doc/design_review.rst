@@ -236,7 +236,10 @@ runs are named by their plusargs in design.json.
      - One ECO round in the usual order: fill removed, the edit, new cells
        legalized with every existing cell locked, setup and hold repair with
        sign-off's parasitics of the base level, the wires of changed nets
-       removed, incremental global route, detailed route and fill.
+       removed, incremental global route, detailed route and fill. A second
+       round repairs what still misses through the patch with sign-off's
+       extraction of the first round's routed database, in which the patch's
+       nets have their wires.
      - run record Functional ECO 1 at both ECO levels: no open net after the
        last route, DRC and LVS as the base level's, at most 100 cells added
        (goal ``cells_added``); hold at FF on every new scan link, as the ECO

@@ -220,6 +220,39 @@ flow's constraints read the launch of ``res_ready`` 10 ps later than
 sign-off does (the mean clock arrival with both corners loaded), so the
 rounds' figures on that port are 10 ps worse than sign-off's.
 
+Release run at 81da9ec
+----------------------
+
+``make signoff THREADS=8 ECO_RECORD=1`` from an empty build
+(``/var/cache/tarija_gpm/release13d``) at commit 81da9ec, started at 15:09.
+The grade's base ECO round stopped once on DRT-1231 (``no access point on
+g_lane[2].u_lane.orgw2[16]$_DFF_P_/SE``) and passed on its second attempt,
+as in release 1.2's runs; that round is the base level's and unchanged. No
+round of the functional ECO stopped on DRT-1231.
+
+- ``tarija_gpm``: ``SIGNOFF PASS tarija_gpm: 31 passed; not applicable:
+  frozen, antenna, levels``, record held, own scripts passed.
+- ``tarija_gpm_1300mhz``: ``SIGNOFF PASS tarija_gpm_1300mhz: 31 passed; not
+  applicable: frozen, antenna, levels``, record held, own scripts passed.
+- ``tarija_gpm_eco1``: first round as before (43 cells added, 0 resized, 1
+  removed, 89 nets routed again, +23.6 ps through ``res_ready`` before
+  routing in the flow's terms); second round: ``worst setup slack through
+  the patch 60.3 ps, worst hold on the new flops' D and SI and their links
+  15.7 ps``, nothing misses, the first round's database stands. ``SIGNOFF
+  PASS tarija_gpm_eco1: 31 passed; not applicable: antenna, levels,
+  record`` (recording), and its rows of ``runs/signoff.csv`` came out equal
+  to the committed ones. Own scripts passed; ``res_ready`` +16.9 ps on the
+  base database, +16.9 ps on the placed patch, +14.0 ps at sign-off.
+- ``tarija_gpm_1300mhz_eco1``: the first round was killed out of memory at
+  17:43 in detailed routing (16.1 GB), while two sign-off runs of the make
+  and a ``--release`` run of ``tarija_gpm`` started by hand beside it ran.
+  The make then ended at 18:25 with a failure for that level only; the
+  RTL's own checks at its end passed (four-state reset, freeze check, lane
+  token proof, and the four-state reset and freeze check of the patched
+  copy). The level's stages were then run on the same build at the same
+  commit: ``make eco views gds-eco`` and ``make signoff-level RECORD=1``
+  for ``tarija_gpm_1300mhz_eco1``, from 17:53.
+
 What is left: the whole grade and its ECO level, ``--release`` at
 every level, and a clean ``make signoff`` at one commit. Mutants of the
 patched RTL were drawn by sign-off's own rule, and which of them fall in the

@@ -91,10 +91,16 @@ are estimates.
   of memory beside `tarija_gpm_eco1`'s round. Every ECO round now takes one
   lock. `--release` was not run at any level for 1.3 (record `runs/eco1.rst`,
   row in `signoff/pending`).
-- The ECO round repairs under the flow's constraints, whose `res_ready`
-  budget is not the specification's, so it cannot see a `res_ready` loss; the
-  first round lost 29 ps there and only sign-off showed it.
-  `scripts/res_ready.tcl` reports those paths before routing and at sign-off.
+- The ECO's first round repairs before the patch's nets have wires, so it
+  cannot see what they cost; the second round repairs with sign-off's
+  extraction of the first round's routed database. Both rounds time under the
+  flow's constraints, which read `res_ready`'s launch 10 ps later than
+  sign-off does (the mean clock arrival with both corners loaded), so they
+  judge that port 10 ps pessimistically. The patch chooses the nets it loads
+  by structure and load, not by slack: on the grade it loads a two-buffer
+  branch of the skid entry 1 enable, and `res_ready` keeps +9.3 ps at
+  sign-off against release 1.2's +27.4 ps. `scripts/res_ready.tcl` reports
+  those paths before routing and at sign-off.
 - The ECO levels' fault (`late_lane_hold`) and the lane token proof read the
   released RTL, not the patched copy.
 - The timing models' setup and hold arcs are scalar, taken at the slew of
@@ -186,7 +192,7 @@ made at run time under `build/`.
 | `tests/cases/` | generated case sets, the hand-worked results and the patch of the sign-off fault |
 | `eco/` | the patches of functional ECO 1 (RTL, model, testbench, cases), which `make eco-src` applies to a copy under `build/eco1/` |
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's own (`flow.sdc`); the core clock period comes from the level (`CLK_PERIOD_PS`) |
-| `flow/` | the Tcl flow library, the block's setup, floorplan, clock, power grid and ECO files (`flow/tarija_gpm/`), the speed grade's setup, which holds only what differs (`flow/tarija_gpm_1300mhz/`), and the ECO levels' setups with the ECO stage (`flow/eco1.tcl`) |
+| `flow/` | the Tcl flow library, the block's setup, floorplan, clock, power grid and ECO files (`flow/tarija_gpm/`), the speed grade's setup, which holds only what differs (`flow/tarija_gpm_1300mhz/`), and the ECO levels' setups with the ECO stage's two rounds (`flow/eco1.tcl`, `flow/eco1_round2.tcl`) |
 | `scripts/` | landing checks and the project's own sign-off scripts |
 | `signoff/` | the sign-off configuration of each level, the locked limits and the open items |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, model notes |
