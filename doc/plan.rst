@@ -475,7 +475,7 @@ level                        chains 0 to 7                     chain 8
 ``tarija_gpm``               1,123 or 1,124 each (8,986)       131
 ``tarija_gpm_1300mhz``       1,123 or 1,124 each (8,986)       131
 ``tarija_gpm_eco1``          1,123 to 1,127 (8,995)            131
-``tarija_gpm_1300mhz_eco1``  not yet built                     131
+``tarija_gpm_1300mhz_eco1``  1,123 to 1,127 (8,995)            131
 ============================ ================================= =======
 
 Throughput

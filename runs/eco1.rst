@@ -253,9 +253,67 @@ round of the functional ECO stopped on DRT-1231.
   commit: ``make eco views gds-eco`` and ``make signoff-level RECORD=1``
   for ``tarija_gpm_1300mhz_eco1``, from 17:53.
 
-What is left: the whole grade and its ECO level, ``--release`` at
-every level, and a clean ``make signoff`` at one commit. Mutants of the
-patched RTL were drawn by sign-off's own rule, and which of them fall in the
-flag's logic was not read. The hand mutants of the flag (not cleared at
-creation, cleared at release, copied with the descriptor, set on the head
-record) each fail the patched bench.
+  The grade's ECO level on that build::
+
+      eco1: worst setup slack through res_ready before routing 16.4 ps
+      eco1: 43 cells added, 0 resized, 1 removed, 91 nets routed again
+      eco1 round 2: worst setup slack through the patch -14.8 ps, worst hold on the new flops' D and SI and their links 13.6 ps, with the first round's sign-off extraction
+      [INFO RSZ-0051] Resized 3 instances: 1 up, 0 up match, 0 down, 2 VT
+      [WARNING RSZ-0062] Unable to repair all setup violations.
+      eco1 round 2: worst setup slack through the patch before routing -1.2 ps, worst hold on the new pins and links 13.6 ps
+      eco1 round 2: 0 cells added, 2 resized, 5 nets routed again
+      SIGNOFF PASS tarija_gpm_1300mhz_eco1: 31 passed; not applicable: antenna, levels, record
+
+  The second round made ``eco1_cell_46`` a NOR2x1 in SLVT and
+  ``eco1_cell_48`` an AO21x2 in SLVT; both are cells of the patch. Its -1.2 ps
+  are in the flow's terms, which read ``res_ready`` 10 ps late; sign-off
+  reads +6.7 ps worst (a released path) and +9.3 ps on the new skid bit.
+  The run's views equal the committed ones (``rebuilt`` passed), and its
+  rows of ``runs/signoff.csv`` are the committed ones. Own scripts passed:
+  scan shift through nine chains (1,123 to 1,127 flops on chains 0 to 7,
+  131 on chain 8), clock check at SS and FF (insertion 290.3 ps, spread
+  14.4 ps, mean arrival -3.6 ps and -2.2 ps from release 1.1's), Vt mix
+  (7.51% SLVT), floorplan check, LEF pin check and its self-test, views-top
+  and its self-test. ``res_ready``: +27.4 ps on the base database, +27.0 ps
+  on the first round's placed patch (the base database's extraction), +9.3
+  ps at sign-off.
+
+The grade's ``res_ready`` loses 18 ps: the patch loads ``rebuffer10610``, the
+end of a two-buffer branch of the skid entry 1 enable, because it chooses
+among nets of one function by load and strength, not by slack. The path still
+meets the limit, and the loss is listed in the README.
+
+Before and after at 769 ps, both from sign-off:
+
+==================================== ================== ==========================
+figure                               release 1.2        ``tarija_gpm_1300mhz_eco1``
+==================================== ================== ==========================
+setup, func at SS                    +6.7 ps            +6.7 ps
+setup, shift at SS                   not read           +121.0 ps
+hold at FF, both modes               +5.4 ps            +4.6 ps
+``res_ready`` worst setup at SS      +27.4 ps           +9.3 ps
+clk insertion (latest flop, SS)      290.3 ps           290.3 ps
+port-register spread                 14.4 ps            14.4 ps
+worst clock-pin slew at TT           58.3 ps            58.3 ps
+placed cells                         93,216             93,258
+synthesized cells                    88,409             88,483
+SLVT                                 7.51%              7.51%
+power, sustained workload            76.5 mW            76.6 mW
+IR drop                              0.77%              0.77%
+==================================== ================== ==========================
+
+Frozen figures: 43 cells added, 1 removed (the tie cell ``_096710__10767``),
+0 resized, 0 moved, 114 nets rerouted.
+
+The layout pictures (``runs/img/tarija_gpm_eco1.png``,
+``runs/img/tarija_gpm_1300mhz_eco1.png``) show the macros and the added
+cells; the grade's was drawn from the second round's database at 81da9ec's
+flow in the development build, whose stages equal the release run's.
+
+What is left: ``--release`` at the ECO levels (see the README's release
+table for the result), and a ``make signoff`` that runs all four levels
+without a stage rerun by hand. Mutants of the patched RTL were drawn by
+sign-off's own rule, and which of them fall in the flag's logic was not read.
+The hand mutants of the flag (not cleared at creation, cleared at release,
+copied with the descriptor, set on the head record) each fail the patched
+bench.

@@ -27,6 +27,20 @@ tarija_gpm_1300mhz,setup_slack_ns,0.006679
 tarija_gpm_1300mhz,synth_cells,88409
 tarija_gpm_1300mhz,timed_endpoints,38670
 tarija_gpm_1300mhz,wire_length_um,469196
+tarija_gpm_1300mhz_eco1,bench_cu32_cycles,7186
+tarija_gpm_1300mhz_eco1,cell_area_um2,11780.2
+tarija_gpm_1300mhz_eco1,core_area_um2,32000.2
+tarija_gpm_1300mhz_eco1,die_area_um2,33654.1
+tarija_gpm_1300mhz_eco1,excepted_endpoints,2077
+tarija_gpm_1300mhz_eco1,exceptions,13
+tarija_gpm_1300mhz_eco1,hold_slack_ns,0.00456
+tarija_gpm_1300mhz_eco1,max_delays_ns,15.769
+tarija_gpm_1300mhz_eco1,period_ns,0.769
+tarija_gpm_1300mhz_eco1,power_mw,76.5506
+tarija_gpm_1300mhz_eco1,setup_slack_ns,0.006679
+tarija_gpm_1300mhz_eco1,synth_cells,88483
+tarija_gpm_1300mhz_eco1,timed_endpoints,38708
+tarija_gpm_1300mhz_eco1,wire_length_um,470156
 tarija_gpm_eco1,bench_cu32_cycles,7186
 tarija_gpm_eco1,cell_area_um2,11599.3
 tarija_gpm_eco1,core_area_um2,32000.2

@@ -34,3 +34,4 @@ grade_run1,6_eco,6.7,0.0,5.4,0,0,17392.0
 release_1_2_base,6_eco,16.9,0.0,10.0,0,0,17211.1
 release_1_2_grade,6_eco,6.7,0.0,5.4,0,0,17392.0
 release_1_3_eco1,6_eco,14.0,0.0,8.8,0,0,17217.2
+release_1_3_grade_eco1,6_eco,6.7,0.0,4.6,0,0,17398.1

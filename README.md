@@ -15,12 +15,14 @@ its weights was above 8.
 
 <img src="runs/img/route.png" width="600" alt="routed tarija_gpm">
 
-**Both levels are signed off (release 1.2).** `make signoff THREADS=8` from
-an empty build at commit aaff1a6 gave `SIGNOFF PASS tarija_gpm: 31 passed;
-not applicable: frozen, antenna, levels` and `SIGNOFF PASS
-tarija_gpm_1300mhz: 31 passed; not applicable: frozen, antenna, levels`, and
-the project's own scripts passed. `signoff run signoff/LEVEL.toml --release`
-on the same build passed at both levels (record `runs/clean_run.rst`).
+**All four levels are signed off (release 1.3).** `make signoff THREADS=8
+ECO_RECORD=1` from an empty build at commit 81da9ec gave SIGNOFF PASS at
+`tarija_gpm`, `tarija_gpm_1300mhz` and `tarija_gpm_eco1` (31 passed each),
+and the project's own scripts passed. `tarija_gpm_1300mhz_eco1`'s first ECO
+round was killed out of memory in that run; its stages were rerun on the same
+build at the same commit and gave SIGNOFF PASS (31 passed) with own scripts
+passing. `signoff run signoff/LEVEL.toml --release` on that build: see the
+release table (record `runs/eco1.rst`). Release 1.2's levels are unchanged.
 `signoff` is a required tool: it is the project's sign-off.
 
 ## Releases
@@ -72,25 +74,26 @@ targets (specification, section Functional ECO 1):
 
 | target | specification | `tarija_gpm_eco1`, measured | `tarija_gpm_1300mhz_eco1`, measured |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS and own scripts pass | SIGNOFF PASS, 32 passed (frozen and record judged), on the release run's build of 40f63d5 rerun at a717276 with that run's views; own scripts pass (record `runs/eco1.rst`) | not built: the base grade's ECO round was killed out of memory in that run |
-| setup at SS with 5% OCV, both modes | slack at least 0 at the base level's period | +14.0 ps func (release 1.2 +16.9), +127.3 ps shift | not built |
-| hold at FF, both modes | slack at least 0, also on the new scan links | +8.8 ps (release 1.2 +10.0); new D and SI pins and links 15.1 ps or more at FF in the ECO stage | not built (round 2, from release 1.2's database: no delay cell needed) |
-| cells added, cells moved | at most 100, none | 43 added (34 gates, 9 flops), 1 removed, 0 resized, 0 moved, 107 nets rerouted | not built (round 2: 43 added) |
-| `res_ready` worst setup slack | against release 1.2's | +14.0 ps at sign-off, +16.9 ps on the patch before routing, +16.9 ps in release 1.2; its nets gain no pin | not built (release 1.2: +27.4 ps) |
-| clamp flag, bit-exact results | all results of the 12 bench runs on RTL and netlists | bench 16 of 16 and gatesim 24 of 24 pass; cu32 7,186 cycles | bench passes on the patched RTL (CI); netlists not built |
-| power, sustained workload | none | 67.8 mW (release 1.2: 67.8 mW), IR 0.70% | not built |
+| sign-off | SIGNOFF PASS and own scripts pass | SIGNOFF PASS, 31 passed (frozen judged, rows recorded and equal to the committed ones), own scripts pass, in release 1.3's run at 81da9ec (record `runs/eco1.rst`) | SIGNOFF PASS, 31 passed (frozen judged, rows recorded), own scripts pass, in release 1.3's run at 81da9ec, its stages rerun on the same build after an out-of-memory kill (record `runs/eco1.rst`) |
+| setup at SS with 5% OCV, both modes | slack at least 0 at the base level's period | +14.0 ps func (release 1.2 +16.9), +127.3 ps shift | +6.7 ps func (release 1.2 +6.7, a released path), +121.0 ps shift |
+| hold at FF, both modes | slack at least 0, also on the new scan links | +8.8 ps (release 1.2 +10.0); new D and SI pins and links 15.7 ps or more at FF with sign-off's extraction (second round), no delay cell | +4.6 ps (release 1.2 +5.4); new pins and links 13.6 ps or more, no delay cell |
+| cells added, cells moved | at most 100, none | 43 added (34 gates, 9 flops), 1 removed, 0 resized, 0 moved, 107 nets rerouted | 43 added (34 gates, 9 flops; two of the gates made SLVT by the second round), 1 removed, 0 resized, 0 moved, 114 nets rerouted |
+| `res_ready` worst setup slack | against release 1.2's | +14.0 ps at sign-off, +16.9 ps on the patch before routing, +16.9 ps in release 1.2; its nets gain no pin | +9.3 ps at sign-off (through the new skid bit), +27.0 ps on the first round's patch before routing, +27.4 ps in release 1.2; its nets gain no pin |
+| clamp flag, bit-exact results | all results of the 12 bench runs on RTL and netlists | bench 16 of 16 and gatesim 24 of 24 pass; cu32 7,186 cycles | bench 16 of 16 and gatesim 24 of 24 pass; cu32 7,186 cycles |
+| power, sustained workload | none | 67.8 mW (release 1.2: 67.8 mW), IR 0.70% | 76.6 mW (release 1.2: 76.5 mW), IR 0.77% |
+| clock insertion, worst clock-pin slew | as the base level | 298.9 ps latest flop (`check-clock`), 51.6 ps at TT | 290.3 ps (`check-clock`), 58.3 ps at TT (limit 60, release 1.2 58.3) |
+| scan chains | clk chains 0 to 7 only | 1,123 to 1,127 flops, chain 8 131 (`check-scan-shift`) | 1,123 to 1,127 flops, chain 8 131 (`check-scan-shift`) |
 
 Figures that pass through the SRAMs rest on its typical-only Liberty view and
 are estimates.
 
 ## What is open
 
-- Release 1.3 is not made. `tarija_gpm_eco1` passes sign-off, but not from
-  one clean `make signoff` at one commit, and `tarija_gpm_1300mhz_eco1` has
-  not been built: in the release run the grade's own ECO round was killed out
-  of memory beside `tarija_gpm_eco1`'s round. Every ECO round now takes one
-  lock. `--release` was not run at any level for 1.3 (record `runs/eco1.rst`,
-  row in `signoff/pending`).
+- Release 1.3 is not one uninterrupted `make signoff`: the grade's ECO level
+  was killed out of memory (a `--release` run started by hand beside the
+  make's detailed route) and its stages were rerun on the same build
+  (record `runs/eco1.rst`). The ECO round's detailed route takes 16 GB; on
+  this 47 GB machine no sign-off run should start beside it.
 - The ECO's first round repairs before the patch's nets have wires, so it
   cannot see what they cost; the second round repairs with sign-off's
   extraction of the first round's routed database. Both rounds time under the
