@@ -310,10 +310,20 @@ The layout pictures (``runs/img/tarija_gpm_eco1.png``,
 cells; the grade's was drawn from the second round's database at 81da9ec's
 flow in the development build, whose stages equal the release run's.
 
-What is left: ``--release`` at the ECO levels (see the README's release
-table for the result), and a ``make signoff`` that runs all four levels
-without a stage rerun by hand. Mutants of the patched RTL were drawn by
-sign-off's own rule, and which of them fall in the flag's logic was not read.
-The hand mutants of the flag (not cleared at creation, cleared at release,
-copied with the descriptor, set on the head record) each fail the patched
-bench.
+``--release`` on that build (``signoff run signoff/LEVEL.toml --release -j 4
+-D layout=6_eco``, each with its own ``--out``)::
+
+    SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS tarija_gpm_1300mhz: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS tarija_gpm_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS tarija_gpm_1300mhz_eco1: 32 passed; not applicable: antenna, levels
+
+A first ``--release`` run of the grade ECO level's base and one of
+``tarija_gpm_eco1`` were stopped or killed for memory beside the make and
+run again; the lines above are the runs that finished.
+
+What is left: a ``make signoff`` that runs all four levels without a stage
+rerun by hand. Mutants of the patched RTL were drawn by sign-off's own rule,
+and which of them fall in the flag's logic was not read. The hand mutants of
+the flag (not cleared at creation, cleared at release, copied with the
+descriptor, set on the head record) each fail the patched bench.

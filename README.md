@@ -21,8 +21,8 @@ ECO_RECORD=1` from an empty build at commit 81da9ec gave SIGNOFF PASS at
 and the project's own scripts passed. `tarija_gpm_1300mhz_eco1`'s first ECO
 round was killed out of memory in that run; its stages were rerun on the same
 build at the same commit and gave SIGNOFF PASS (31 passed) with own scripts
-passing. `signoff run signoff/LEVEL.toml --release` on that build: see the
-release table (record `runs/eco1.rst`). Release 1.2's levels are unchanged.
+passing. `signoff run signoff/LEVEL.toml --release` on that build passed at
+all four levels (record `runs/eco1.rst`). Release 1.2's levels are unchanged.
 `signoff` is a required tool: it is the project's sign-off.
 
 ## Releases
@@ -35,6 +35,7 @@ carries no tags, so this table is the record of releases.
 | 1.0 | 4e5d58f | on the build of the second clean run (empty build at 1dd742f, 8 threads, 1 h 37 min), no stage redone: SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | the first signed-off block |
 | 1.1 | 4796abc | empty build, 8 threads, 1 h 45 min: SIGNOFF PASS, 30 passed; own scripts pass | SIGNOFF PASS, 31 passed | timing models that bound the block (a late and an early model a corner), a views check that fails on an optimistic model, the lane token proof for control mutant 91, stage stamps on content alone with their test; RTL, constraints and layout stages unchanged, layout figures equal to 1.0's |
 | 1.2 | aaff1a6 | empty build, both levels side by side on 8 threads each: SIGNOFF PASS at both, 31 passed each; own scripts pass | SIGNOFF PASS at both | the speed grade `tarija_gpm_1300mhz` at 769 ps from release 1.1's RTL, outline and pins (SLVT lane flops and SLVT in repair, 7.51% SLVT); the constraints take the period from the level; the clock check compares the mean arrival with release 1.1's; a LEF pin check; `tarija_gpm`'s figures unchanged |
+| 1.3 | 81da9ec | empty build, the four levels as `make signoff` builds them, 8 threads each: SIGNOFF PASS at `tarija_gpm`, `tarija_gpm_1300mhz` (31 passed each) and `tarija_gpm_eco1` (31 passed, rows recorded, equal to the committed ones); `tarija_gpm_1300mhz_eco1` killed out of memory in its first ECO round and its stages rerun on the same build: SIGNOFF PASS, 31 passed; own scripts pass | SIGNOFF PASS at all four: 31, 31, 32 and 32 passed (frozen and record judged at the ECO levels) | the ECO levels `tarija_gpm_eco1` and `tarija_gpm_1300mhz_eco1`: the weight-clamp flag in result bit 63, made by two ECO rounds on release 1.2's routed databases (43 cells added, none moved); release 1.2's levels unchanged |
 
 ## Targets and results
 
