@@ -28,6 +28,9 @@ export QT_QPA_PLATFORM := offscreen
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 YOSYS    := yosys
 KLAYOUT  := klayout -zz
+# Detailed routes, ECO rounds, the views' sessions and full sign-off runs take 9 to 20 GB each: each
+# holds one of two memory slots while it runs (scripts/mem_slot.sh gives the figures)
+SLOT     := scripts/mem_slot.sh
 
 RTL_FILES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
@@ -36,7 +39,7 @@ CELL_LEFS   := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7
                $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef
 CELL_GDS    := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-.PHONY: eco-src images-eco res-ready all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
+.PHONY: mem-slot-test eco-src images-eco res-ready all synth floorplan place cts grt route final gds views views-commit views-top views-top-selftest eco signoff signoff-level early ci-place ci-place-grade check-lef check-lef-selftest \
         check-placed check-placed-selftest check-floorplan check-floorplan-selftest images images-routed ci gds-eco stamp-test clean FORCE
 all: gds
 
@@ -121,7 +124,7 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 $(STAMPS)/route: $(BUILD_DIR)/5_1_grt.odb FORCE
 	$(call stamp,route,$< $(COMMON_TCL) flow/routed.tcl flow/detail_route.tcl $(CONSTRAINTS),COMMON|ROUTING)
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route
-	$(call run,route,$(OPENROAD) flow/detail_route.tcl)
+	$(call run,route,$(SLOT) $(OPENROAD) flow/detail_route.tcl)
 route: $(BUILD_DIR)/5_route.odb
 
 # FINISHING
@@ -145,8 +148,8 @@ VIEWS_DB := $(BUILD_DIR)/6_eco.odb
 $(STAMPS)/views: $(VIEWS_DB) FORCE
 	$(call stamp,views,$< $(COMMON_TCL) flow/views.tcl flow/views_pins.tcl flow/views_model.tcl flow/views_sdc.tcl $(CONSTRAINTS),COMMON)
 $(BUILD_DIR)/views/.done: $(STAMPS)/views
-	$(call run,views_SS,env VIEW_CORNER=SS VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
-	$(call run,views_FF,env VIEW_CORNER=FF VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views.tcl)
+	$(call run,views_SS,env VIEW_CORNER=SS VIEW_DB=$(VIEWS_DB) $(SLOT) $(OPENROAD) flow/views.tcl)
+	$(call run,views_FF,env VIEW_CORNER=FF VIEW_DB=$(VIEWS_DB) $(SLOT) $(OPENROAD) flow/views.tcl)
 	$(call run,views_func,env VIEW_MODE=func VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views_sdc.tcl)
 	$(call run,views_shift,env VIEW_MODE=shift VIEW_DB=$(VIEWS_DB) $(OPENROAD) flow/views_sdc.tcl)
 	@touch $@
@@ -215,7 +218,7 @@ $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco
 	@mkdir -p $(LOGS); rm -f $(BUILD_DIR)/eco_access_pins.txt; \
 	for attempt in 1 2 3; do \
 	  echo "eco: running (attempt $$attempt)"; mkdir -p build; \
-	  if env ECO_START=6_final.odb flock build/.eco.lock $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1; then exit 0; fi; \
+	  if env ECO_START=6_final.odb flock build/.eco.lock $(SLOT) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1; then exit 0; fi; \
 	  cp $(LOGS)/eco.log $(LOGS)/eco_attempt$$attempt.log; \
 	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(LOGS)/eco.log); \
 	  if [ -z "$$pins" ]; then tail -40 $(LOGS)/eco.log; echo "eco: failed, see $(LOGS)/eco.log"; exit 1; fi; \
@@ -238,7 +241,7 @@ $(STAMPS)/eco: $(BUILD_DIR)/1_synth.v $(STAMPS)/eco_base FORCE
 # The detailed route of a round takes about 15 GB, so every ECO round, the base levels' too, takes turns (flock)
 $(BUILD_DIR)/eco1_round1.odb: $(STAMPS)/eco $(ECO_BASE_PARASITICS)/parasitics/SS.spef
 	@mkdir -p build
-	$(call run,eco,env ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS)/parasitics flock build/.eco.lock $(OPENROAD) flow/eco1.tcl)
+	$(call run,eco,env ECO_BASE_DB=$(ECO_BASE_DB) ECO_BASE_PARASITICS=$(ECO_BASE_PARASITICS)/parasitics flock build/.eco.lock $(SLOT) $(OPENROAD) flow/eco1.tcl)
 # The second round repairs what still misses with sign-off's extraction of the first round's routed
 # database, in which the patch's nets have their wires; where nothing misses it keeps the first round's
 ECO_ROUND1_PARASITICS := $(BUILD_DIR)/round1_parasitics
@@ -248,7 +251,7 @@ $(ECO_ROUND1_PARASITICS)/parasitics/SS.spef: $(BUILD_DIR)/eco1_round1.odb
 $(STAMPS)/eco_round2: $(STAMPS)/eco FORCE
 	$(call stamp,eco_round2,$< $(COMMON_TCL) flow/routed.tcl flow/eco1_round2.tcl $(CONSTRAINTS),COMMON|TIMING REPAIR|ROUTING)
 $(BUILD_DIR)/6_eco.odb: $(STAMPS)/eco_round2 $(ECO_ROUND1_PARASITICS)/parasitics/SS.spef
-	$(call run,eco_round2,env ECO_ROUND1_PARASITICS=$(ECO_ROUND1_PARASITICS)/parasitics flock build/.eco.lock $(OPENROAD) flow/eco1_round2.tcl)
+	$(call run,eco_round2,env ECO_ROUND1_PARASITICS=$(ECO_ROUND1_PARASITICS)/parasitics flock build/.eco.lock $(SLOT) $(OPENROAD) flow/eco1_round2.tcl)
 endif
 eco: $(BUILD_DIR)/6_eco.odb
 
@@ -326,6 +329,10 @@ ci-place: check-placed check-placed-selftest check-floorplan check-floorplan-sel
 stamp-test:
 	scripts/stamp_test.sh
 
+# The memory slots: a third job waits for one of two, exit statuses come back, and three slots fail the test
+mem-slot-test:
+	scripts/mem_slot_test.sh
+
 # The README's test command, which CI runs
 ci:
 	scripts/ci.sh
@@ -343,11 +350,18 @@ check-lef-selftest:
 # One level: the block, sign-off, then the project's own checks of what sign-off does not measure. The own
 # checks run whatever sign-off's verdict, and the target fails if either fails. RECORD=1 renews the level's
 # rows of runs/signoff.csv, and recording runs of two levels then take turns (flock), since each rewrites the
-# file; without it the record check holds the level to its rows.
-RECORD ?=
+# file; without it the record check holds the level to its rows. RELEASE=1 runs sign-off with --release,
+# the release bars, which also judge the record; it cannot record.
+RECORD  ?=
+RELEASE ?=
+ifneq ($(RELEASE),)
+ifneq ($(RECORD)$(ECO_RECORD),)
+$(error RELEASE=1 cannot record: leave out RECORD and ECO_RECORD)
+endif
+endif
 signoff-level: gds-eco views
 	@status=0; \
-	$(if $(RECORD),flock build/.signoff.lock) signoff run $(SIGNOFF) -j $(THREADS) -D layout=6_eco $(if $(RECORD),--record) || status=1; \
+	$(if $(RECORD),flock build/.signoff.lock) $(SLOT) signoff run $(SIGNOFF) -j $(THREADS) -D layout=6_eco $(if $(RECORD),--record) $(if $(RELEASE),--release) || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) -f scripts/checks.mk check-own || status=1; \
 	$(MAKE) check-lef check-lef-selftest || status=1; \
@@ -361,6 +375,8 @@ signoff-level: gds-eco views
 # check, lane token proof), which are the same for both levels, and the four-state reset and freeze
 # check of the patched copy.
 # ECO_RECORD=1 records the ECO levels' rows of runs/signoff.csv, and the base levels are held to theirs.
+# RELEASE=1 runs every level's sign-off with --release. Heavy stages of the four levels take turns for
+# memory (SLOT above), so at most two run at a time.
 LEVELS     := tarija_gpm tarija_gpm_1300mhz
 ECO_LEVELS := $(addsuffix _eco1,$(LEVELS))
 ECO_RECORD ?=
@@ -373,8 +389,8 @@ signoff:
 	    $(MAKE) --no-print-directory eco DESIGN=$$level BUILD_DIR=build/$$level > build/signoff-$$level.log 2>&1 || status=1; \
 	    wait $$synth || status=1; \
 	    [ $$status -eq 0 ] || exit 1; \
-	    $(MAKE) --no-print-directory signoff-level DESIGN=$$level BUILD_DIR=build/$$level >> build/signoff-$$level.log 2>&1 & base=$$!; \
-	    $(MAKE) --no-print-directory signoff-level DESIGN=$$eco BUILD_DIR=build/$$eco $(if $(ECO_RECORD),RECORD=1) >> build/signoff-$$eco.log 2>&1 || status=1; \
+	    $(MAKE) --no-print-directory signoff-level DESIGN=$$level BUILD_DIR=build/$$level $(if $(RELEASE),RELEASE=1) >> build/signoff-$$level.log 2>&1 & base=$$!; \
+	    $(MAKE) --no-print-directory signoff-level DESIGN=$$eco BUILD_DIR=build/$$eco $(if $(ECO_RECORD),RECORD=1) $(if $(RELEASE),RELEASE=1) >> build/signoff-$$eco.log 2>&1 || status=1; \
 	    wait $$base || status=1; \
 	    exit $$status ) & \
 	  pids="$$pids $$!"; \

@@ -70,6 +70,7 @@ step xcheck scripts/xcheck.sh
 step xcheck_selftest scripts/xcheck.sh --selftest
 step token_proof scripts/token_proof.sh
 step token_proof_selftest scripts/token_proof.sh --selftest
+step mem_slot scripts/mem_slot_test.sh
 step function_tarija_gpm_eco1 eco_function tarija_gpm_eco1
 step function_tarija_gpm_1300mhz_eco1 eco_function tarija_gpm_1300mhz_eco1
 # Both levels to placement side by side, half the threads each
