@@ -327,3 +327,86 @@ rerun by hand. Mutants of the patched RTL were drawn by sign-off's own rule,
 and which of them fall in the flag's logic was not read. The hand mutants of
 the flag (not cleared at creation, cleared at release, copied with the
 descriptor, set on the head record) each fail the patched bench.
+
+Release run at 3ca7601
+----------------------
+
+``make signoff THREADS=8 ECO_RECORD=1`` from an empty build
+(``/var/cache/tarija_gpm/release13e``) at commit 3ca7601, started at 20:50
+with nothing else run on the machine beside it but a memory log (``free``
+and the three largest processes every 30 s). It ended at 23:42, after 2 h
+52 min, with exit status 2 (GNU time: largest process 16.8 GB).
+
+- ``tarija_gpm``: ``SIGNOFF PASS tarija_gpm: 31 passed; not applicable:
+  frozen, antenna, levels``, record held, views rebuilt equal, own scripts
+  passed (clock check: insertion 296.5 ps, spread 16.9 ps, mean arrival
+  +0.0 ps at SS and FF).
+- ``tarija_gpm_1300mhz``: ``SIGNOFF FAIL tarija_gpm_1300mhz (not signed
+  off): 30 passed; failed: rebuilt``. The four Liberty views differ from the
+  committed ones (219 entries at SS, 181 at FF), for example::
+
+      fail views/tarija_gpm_1300mhz_SS_max.lib: 219 entries differ from build/tarija_gpm_1300mhz/views/tarija_gpm_1300mhz_SS_max.lib:
+        tarija_gpm/job_valid/timing/rise_constraint/values (60.01224 against 57.97546), ...
+        tarija_gpm/ref_ready/capacitance (9.9193 against 10.2429) and 214 more
+
+  The layout is not release 1.2's: the stage lines up to global route equal
+  the release's (``runs/grade_closure.rst``), but detailed routing ended at
+  -8.2 ps setup and -6.2 ps hold in the flow's terms against -8.4 and -6.5,
+  the base ECO round inserted 322 hold buffers against 318 (93,219 cells
+  against 93,216), and its first attempt stopped on DRT-1231 at another pin
+  (``u_seq.job_sx0[13]$_DFFE_PP_/SE``, not ``orgw2[16]``). Every other check
+  passed, and the record check held the figures within its 2%; own scripts
+  passed (insertion 290.3 ps, spread 14.4 ps, mean arrival -3.6 ps and
+  -2.2 ps, 7.51% SLVT).
+- ``tarija_gpm_eco1``: ``SIGNOFF PASS tarija_gpm_eco1: 31 passed; not
+  applicable: antenna, levels, record`` (recording), rows equal to the
+  committed ones; own scripts passed; ``res_ready`` +16.9, +16.9 and +14.0
+  ps as before.
+- ``tarija_gpm_1300mhz_eco1``: not built. Its first round was killed by the
+  kernel's out-of-memory killer at 23:09 in detailed routing (``Killed
+  process (openroad.bin) ... anon-rss:16083468kB``), while the grade's base
+  sign-off and ``tarija_gpm_eco1``'s sign-off ran beside it: the memory log
+  read 46.9 GB in use of 47 GB at 23:08:41. Nothing outside the make ran, so
+  the make itself overcommits the machine.
+- The RTL's checks at the end passed: four-state reset, freeze check (12
+  runs), lane token proof, and the four-state reset and freeze check of the
+  patched copy.
+
+Memory. From the memory log: a detailed route takes 13 to 16 GB, a views
+session about 9 GB, one sign-off run 10 to 20 GB, two sign-off runs
+together up to 36.7 GB (23:13). Detailed routes, ECO rounds, the views'
+sessions and full sign-off runs now each hold one of two memory slots
+(``scripts/mem_slot.sh``, commit 0b0e310), so at most two of them run at
+once; ``scripts/mem_slot_test.sh`` shows that a third job waits and that
+three slots fail the test. The make with slots has not yet run.
+
+Repeatability of the grade's layout. Each stage was run again on this
+build's own input database, 8 threads, in a scratch folder:
+
+============================== ===================================================
+stage, input                   result against the make's output
+============================== ===================================================
+global route, ``4_cts.odb``    ``5_1_grt.odb`` byte for byte equal
+detailed route, ``5_1_grt``    ``5_route.odb`` byte for byte equal
+placement, ``2_floorplan``     ``3_place.odb`` differs: 2 of 93,839 instances
+                               differ, both in orientation only
+                               (``g_lane[1].u_lane.total[20]`` and ``total[8]``,
+                               neighbours, R0 and MY swapped); HPWL after
+                               ``optimize_mirroring`` 392,299.7 um against 392,299.3
+============================== ===================================================
+
+Four placement runs from the one ``2_floorplan.odb`` (the make's, the rerun
+in the table, and two side by side with address randomization off,
+``setarch x86_64 -R``) gave three results. The make's and one ``-R`` run
+were byte for byte equal; the other ``-R`` run differs from the make's in
+the two flops and in ``_143094_`` (XOR2x2, MX against R180). So
+placement's last step, ``optimize_mirroring``, can choose differently from
+run to run on the same input, and any difference there carries into
+every later stage and into the views. The stage lines print too few digits
+to show it. OpenROAD's upstream change "dpl: make optimize_mirroring
+deterministic" names a cause that fits: the step sorts nets by wire length
+alone, starting from heap-address order, so nets of equal length keep an
+order that changes from run to run. The installed OpenROAD's source was not
+read. ``tarija_gpm`` rebuilt equal in this run and in every clean
+run so far, and the grade rebuilt equal in release 1.2's and release 1.3's
+runs at 81da9ec; this run is the first that did not.

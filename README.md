@@ -23,6 +23,10 @@ round was killed out of memory in that run; its stages were rerun on the same
 build at the same commit and gave SIGNOFF PASS (31 passed) with own scripts
 passing. `signoff run signoff/LEVEL.toml --release` on that build passed at
 all four levels (record `runs/eco1.rst`). Release 1.2's levels are unchanged.
+A second clean `make signoff` at 3ca7601, with nothing else running, did not
+pass at all four: the make itself ran out of memory at the grade's ECO level,
+and the grade's layout came out different from the released one (see What is
+open).
 `signoff` is a required tool: it is the project's sign-off.
 
 ## Releases
@@ -90,11 +94,33 @@ are estimates.
 
 ## What is open
 
-- Release 1.3 is not one uninterrupted `make signoff`: the grade's ECO level
-  was killed out of memory (a `--release` run started by hand beside the
-  make's detailed route) and its stages were rerun on the same build
-  (record `runs/eco1.rst`). The ECO round's detailed route takes 16 GB; on
-  this 47 GB machine no sign-off run should start beside it.
+- Release 1.3 is not one uninterrupted `make signoff`. At 81da9ec the
+  grade's ECO level was killed out of memory beside a `--release` run
+  started by hand, and its stages were rerun on the same build. At 3ca7601
+  a clean `make signoff` with nothing beside it failed at two levels
+  (record `runs/eco1.rst`, section "Release run at 3ca7601"). The grade's
+  ECO round was killed out of memory (46.9 GB of 47 GB in use, with two
+  sign-off runs of the make beside its detailed route). The make now gives
+  detailed routes, ECO rounds, the views' sessions and sign-off runs two
+  memory slots (`scripts/mem_slot.sh`), and has not yet run that way.
+  `RELEASE=1` runs each level's sign-off with `--release` in the same make.
+- The grade's layout is not reproducible from run to run. In that run
+  `tarija_gpm_1300mhz` failed only `rebuilt`: its views differ from the
+  released ones by up to 2 ps, and `ref_ready`'s pin capacitance by 0.3 fF.
+  Run again on the same input, global and detailed routing gave
+  byte-identical databases, but placement did not. Four placement runs
+  from one floorplan database gave three results, which differ in the
+  orientation of one to three cells (two neighbouring `total` flops of lane
+  1, one XOR2), which only placement's last step, `optimize_mirroring`,
+  changes. OpenROAD's upstream change "dpl: make optimize_mirroring
+  deterministic" gives a cause that fits: nets of equal wire length are
+  visited in heap-address order. The installed OpenROAD's source was not
+  read. Two runs with address randomization off (`setarch -R`) still
+  differed. `tarija_gpm` rebuilt equal in every clean run so far.
+  A clean build can therefore fail `rebuilt` at the grade, and its ECO
+  level then rests on a layout that is not the released one. A fix would
+  make the flow's mirroring step deterministic, and that can change the
+  released grade.
 - The ECO's first round repairs before the patch's nets have wires, so it
   cannot see what they cost; the second round repairs with sign-off's
   extraction of the first round's routed database. Both rounds time under the
