@@ -410,3 +410,29 @@ order that changes from run to run. The installed OpenROAD's source was not
 read. ``tarija_gpm`` rebuilt equal in this run and in every clean
 run so far, and the grade rebuilt equal in release 1.2's and release 1.3's
 runs at 81da9ec; this run is the first that did not.
+
+The two other placement results were each taken on through the grade's
+flow (``make views`` in scratch folders at 0b0e310, whose flow scripts equal
+3ca7601's), to see whether either gives the released layout:
+
+============================== ============= ============= ===============
+figure                         released      the two other the make's run
+                               (1.2 record)  placements    at 3ca7601
+============================== ============= ============= ===============
+detailed route, flow's terms   -8.4 / -6.5   -8.4 / -6.5   -8.2 / -6.2
+  (setup / hold, ps)                         (both)
+first ECO attempt stops on     ``orgw2[16]`` ``orgw2[16]`` ``job_sx0[13]``
+DRT-1231 at the SE pin of                    (both)
+cells after the base ECO       93,216        93,209        93,219
+                                             (both)
+views against the released     equal         1,762 to      2,021 to 2,022
+ones (lines that differ in                   1,764 lines   lines
+each Liberty file)                           (the two
+                                             equal to each
+                                             other)
+============================== ============= ============= ===============
+
+So the release's layout came from a fourth placement result, which none of
+the four runs here gave. The orientation of the XOR2 left the views
+unchanged; that of the two lane 1 flops changed them. The LEF stays equal in
+every case.

@@ -116,7 +116,9 @@ are estimates.
   deterministic" gives a cause that fits: nets of equal wire length are
   visited in heap-address order. The installed OpenROAD's source was not
   read. Two runs with address randomization off (`setarch -R`) still
-  differed. `tarija_gpm` rebuilt equal in every clean run so far.
+  differed. Taken on to views, none of the three results gave the
+  released views, so a clean build reproduces the released grade only by
+  chance. `tarija_gpm` rebuilt equal in every clean run so far.
   A clean build can therefore fail `rebuilt` at the grade, and its ECO
   level then rests on a layout that is not the released one. A fix would
   make the flow's mirroring step deterministic, and that can change the
