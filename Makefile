@@ -102,7 +102,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # PLACEMENT
 $(STAMPS)/place: $(BUILD_DIR)/2_floorplan.odb FORCE
-	$(call stamp,place,$< $(COMMON_TCL) flow/scan.tcl flow/place.tcl $(HOOKS)/floorplan.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR)
+	$(call stamp,place,$< $(COMMON_TCL) flow/scan.tcl flow/mirror.tcl flow/place.tcl $(HOOKS)/floorplan.tcl $(CONSTRAINTS),COMMON|PLACEMENT|TIMING REPAIR)
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place
 	$(call run,place,$(OPENROAD) flow/place.tcl)
 place: $(BUILD_DIR)/3_place.odb

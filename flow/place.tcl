@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan.tcl
+source flow/mirror.tcl
 source $flow(scripts)/floorplan.tcl
 load_stage 2_floorplan.odb
 set_flow_dont_use
@@ -24,7 +25,9 @@ if {$flow(place_repair_timing)} {
   repair_timing -setup -skip_last_gasp -setup_margin $flow(setup_margin_ps)
   detailed_placement
 }
-optimize_mirroring
+# Mirroring in an order fixed by the database (flow/mirror.tcl), not optimize_mirroring, whose choice
+# among nets of equal length changes from run to run.
+mirror_cells_ordered
 check_placement -verbose
 
 estimate_parasitics -placement

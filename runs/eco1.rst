@@ -436,3 +436,75 @@ So the release's layout came from a fourth placement result, which none of
 the four runs here gave. The orientation of the XOR2 left the views
 unchanged; that of the two lane 1 flops changed them. The LEF stays equal in
 every case.
+
+Placement made repeatable
+-------------------------
+
+Run at 4d3dae5 and on the working tree that followed it, 2026-12-24, on the
+build of the clean ``make signoff THREADS=8 RELEASE=1`` started that day at
+4d3dae5 (``/var/cache/tarija_gpm/rel13f``, section "Release run at
+4d3dae5" below) and in scratch folders beside it.
+
+The grade's placement in that make came out as a fifth run of the same
+stage on the same ``2_floorplan.odb``. Its orientations equal those of one
+earlier run (the ``setarch -R`` run that is byte for byte equal to it), so
+it is the placement already taken to views above, and it is not the
+released one. From that make's ``2_floorplan.odb`` the placement was split
+in two: the stage up to ``optimize_mirroring`` (saved as a scratch
+database), then the mirroring alone, each mirroring in a fresh
+single-thread OpenROAD session. Orientations of every instance compared by
+a dump of name, orientation and location:
+
+=================================== =========================================
+run on the one pre-mirroring         result
+database
+=================================== =========================================
+``optimize_mirroring``, 3 fresh      equal to each other, 26,054 mirrored; a
+sessions                             fifth orientation set, equal in the two
+                                     lane 1 flops to the make's at 3ca7601
+own ordered step, 2 fresh sessions   equal to each other, 26,055 mirrored,
+(``flow/mirror.tcl``)                equal to the make's placement of that day
+=================================== =========================================
+
+The pre-mirroring database is the same in every run (HPWL before mirroring
+397,259.2 um in all), so the differences are made by the mirroring step
+alone. The orientations of three cells vary over five results: ``_143094_``
+(MX or R180), ``g_lane[1].u_lane.total[20]`` (R0 or MY) and ``total[8]``
+(MY or R0).
+
+``flow/mirror.tcl`` does the same greedy work as ``optimize_mirroring``
+(nets by wire length, longest first; candidates with a pin on the edge of a
+net's pin box; each kept mirrored unless its nets' wire length grew), but
+orders nets of equal length by name, so its result depends only on the
+database. ``flow/place.tcl`` now runs it in place of
+``optimize_mirroring`` at every level. Full placement stage with it, 8
+threads, from the make's ``2_floorplan.odb``:
+
+==================== ========================================================
+level                result against the make's ``3_place.odb``
+==================== ========================================================
+``tarija_gpm``       byte for byte equal (released placement, 26,006 mirrored)
+grade, run 1         equal in DEF; 24 bytes differ in the database file
+grade, run 2         byte for byte equal
+==================== ========================================================
+
+The 24 bytes of the grade's first run lie in two places that look like the
+block's per-master instance headers and their hash table (two headers
+created in the other order); cells, nets, orientations and locations
+(DEF) are equal, and so is the DEF of the clock tree stage run on it (its
+``4_cts.odb`` differs from the make's in 31 bytes of the same kind). That
+is a second, smaller run-to-run difference in the placement stage, outside
+the mirroring; what makes it was not found. It did not reach the DEF here.
+Global and detailed route were not run on that database.
+
+The clock tree stage run again on the make's ``3_place.odb`` (8 threads,
+while the make ran) gave a byte for byte equal ``4_cts.odb`` and
+``4_cts.sdc``. The earlier scratch chain from the equal placement
+(``make views`` at 0b0e310) is byte for byte equal to this make's
+``3_place``, ``4_cts``, ``5_1_grt``, ``5_route`` and ``6_final``
+databases.
+
+What it means for the release: ``tarija_gpm`` keeps its released layout
+with the ordered step. The grade's released layout cannot be rebuilt by
+either step; with the ordered step the grade is always the layout that this
+day's make built.
