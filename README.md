@@ -104,25 +104,25 @@ are estimates.
   detailed routes, ECO rounds, the views' sessions and sign-off runs two
   memory slots (`scripts/mem_slot.sh`), and has not yet run that way.
   `RELEASE=1` runs each level's sign-off with `--release` in the same make.
-- The grade's layout is not reproducible from run to run. In that run
-  `tarija_gpm_1300mhz` failed only `rebuilt`: its views differ from the
-  released ones by up to 2 ps, and `ref_ready`'s pin capacitance by 0.3 fF.
-  Run again on the same input, global and detailed routing gave
-  byte-identical databases, but placement did not. Four placement runs
-  from one floorplan database gave three results, which differ in the
-  orientation of one to three cells (two neighbouring `total` flops of lane
-  1, one XOR2), which only placement's last step, `optimize_mirroring`,
-  changes. OpenROAD's upstream change "dpl: make optimize_mirroring
-  deterministic" gives a cause that fits: nets of equal wire length are
-  visited in heap-address order. The installed OpenROAD's source was not
-  read. Two runs with address randomization off (`setarch -R`) still
-  differed. Taken on to views, none of the three results gave the
-  released views, so a clean build reproduces the released grade only by
-  chance. `tarija_gpm` rebuilt equal in every clean run so far.
-  A clean build can therefore fail `rebuilt` at the grade, and its ECO
-  level then rests on a layout that is not the released one. A fix would
-  make the flow's mirroring step deterministic, and that can change the
-  released grade.
+- The grade's released layout cannot be rebuilt. Placement's last step,
+  OpenROAD's `optimize_mirroring`, chose differently from run to run on the
+  same input: five placement runs of the grade from one floorplan database
+  gave three sets of orientations of three cells (two neighbouring `total`
+  flops of lane 1, one XOR2), and the mirroring alone in fresh sessions a
+  fourth. The three sets taken to views did not give the released views
+  (the fourth, not taken, has the lane 1 flops of one of them): they
+  differ from the released ones by up to 2 ps. Global
+  route, detailed route and the clock tree stage gave byte-identical
+  databases when run again. The flow now mirrors cells in an order fixed by
+  the database (`flow/mirror.tcl`): `tarija_gpm`'s placement comes out byte
+  for byte as released, and the grade's always as the make of 2026-12-24
+  built it, which is not release 1.2's. The grade and its ECO level
+  therefore need a new release of their views and rows; until then
+  `rebuilt` fails at both. One smaller run-to-run difference remains in the
+  placement stage: in one of three runs 24 bytes of the database (what look
+  like two cell masters' instance headers created in the other order)
+  differed, with cells, nets and placement equal (record `runs/eco1.rst`,
+  section "Placement made repeatable").
 - The ECO's first round repairs before the patch's nets have wires, so it
   cannot see what they cost; the second round repairs with sign-off's
   extraction of the first round's routed database. Both rounds time under the
