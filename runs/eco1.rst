@@ -494,8 +494,10 @@ created in the other order); cells, nets, orientations and locations
 (DEF) are equal, and so is the DEF of the clock tree stage run on it (its
 ``4_cts.odb`` differs from the make's in 31 bytes of the same kind). That
 is a second, smaller run-to-run difference in the placement stage, outside
-the mirroring; what makes it was not found. It did not reach the DEF here.
-Global and detailed route were not run on that database.
+the mirroring; what makes it was not found. It did not reach the DEF here:
+global route run on that clock tree database (8 threads) gave a DEF and
+route guides equal to the make's, with 41 bytes of the database file
+different. Detailed route was not run on it.
 
 The clock tree stage run again on the make's ``3_place.odb`` (8 threads,
 while the make ran) gave a byte for byte equal ``4_cts.odb`` and
