@@ -12,14 +12,13 @@ read_constraints
 set_routing_layers -signal $flow(route_layers) -clock $flow(clock_layers)
 
 # PARASITICS
-# A round starts from sign-off's own extraction where there is one, then from the start stage's
-# extraction, else from the router's estimate
-set spef_dir build/signoff/$flow(level)/parasitics
+# The round reads its start stage's own extraction, else the router's estimate. It reads nothing from
+# a sign-off run's folder: a make from an empty build never has one at this point, and rounds run
+# with a scratch build folder read the checkout's sign-off output of another layout there (2,002 nets
+# and pins not found) and inserted other hold buffers (record runs/eco1.rst, section "Release run at
+# 4d3dae5").
 set stage_spef $flow(build)/[file rootname $start].spef
-if {[file exists $spef_dir/SS.spef] && [file exists $spef_dir/FF.spef]} {
-  read_spef -corner ss $spef_dir/SS.spef
-  read_spef -corner ff $spef_dir/FF.spef
-} elseif {[file exists $stage_spef]} {
+if {[file exists $stage_spef]} {
   read_spef -corner ss $stage_spef
   read_spef -corner ff $stage_spef
 } else {

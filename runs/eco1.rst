@@ -433,7 +433,17 @@ each Liberty file)                           (the two
 ============================== ============= ============= ===============
 
 So the release's layout came from a fourth placement result, which none of
-the four runs here gave. The orientation of the XOR2 left the views
+the four runs here gave.
+
+Correction (section "Release run at 4d3dae5"): that conclusion is wrong.
+Both scratch folders' base ECO rounds read the checkout's sign-off
+parasitics of another layout (``flow/eco.tcl`` read
+``build/signoff/LEVEL/parasitics`` relative to the checkout, not the build
+folder; 2,002 nets and pins not found in each log) and so inserted 313 hold
+buffers where a clean make, which reads the final stage's own extraction,
+inserts 318. Their views differ for that reason. The first of the two
+placements is the one that the make of 2026-12-24 built, and that make
+rebuilt the released views. The orientation of the XOR2 left the views
 unchanged; that of the two lane 1 flops changed them. The LEF stays equal in
 every case.
 
@@ -447,9 +457,8 @@ build of the clean ``make signoff THREADS=8 RELEASE=1`` started that day at
 
 The grade's placement in that make came out as a fifth run of the same
 stage on the same ``2_floorplan.odb``. Its orientations equal those of one
-earlier run (the ``setarch -R`` run that is byte for byte equal to it), so
-it is the placement already taken to views above, and it is not the
-released one. From that make's ``2_floorplan.odb`` the placement was split
+earlier run (the rerun in the first table above, byte for byte equal to
+it), the first of the two taken to views above. From that make's ``2_floorplan.odb`` the placement was split
 in two: the stage up to ``optimize_mirroring`` (saved as a scratch
 database), then the mirroring alone, each mirroring in a fresh
 single-thread OpenROAD session. Orientations of every instance compared by
@@ -507,6 +516,8 @@ while the make ran) gave a byte for byte equal ``4_cts.odb`` and
 databases.
 
 What it means for the release: ``tarija_gpm`` keeps its released layout
-with the ordered step. The grade's released layout cannot be rebuilt by
-either step; with the ordered step the grade is always the layout that this
-day's make built.
+with the ordered step. For the grade the ordered step gives the placement
+of the make of 2026-12-24, which rebuilt release 1.2's views (``rebuilt``
+5 of 5 at the grade; section "Release run at 4d3dae5"), so it keeps the
+grade's released layout too. ``optimize_mirroring`` gave that placement in
+two of the five runs from one floorplan database.

@@ -104,25 +104,27 @@ are estimates.
   detailed routes, ECO rounds, the views' sessions and sign-off runs two
   memory slots (`scripts/mem_slot.sh`), and has not yet run that way.
   `RELEASE=1` runs each level's sign-off with `--release` in the same make.
-- The grade's released layout cannot be rebuilt. Placement's last step,
-  OpenROAD's `optimize_mirroring`, chose differently from run to run on the
-  same input: five placement runs of the grade from one floorplan database
-  gave three sets of orientations of three cells (two neighbouring `total`
-  flops of lane 1, one XOR2), and the mirroring alone in fresh sessions a
-  fourth. The three sets taken to views did not give the released views
-  (the fourth, not taken, has the lane 1 flops of one of them): they
-  differ from the released ones by up to 2 ps. Global
-  route, detailed route and the clock tree stage gave byte-identical
-  databases when run again. The flow now mirrors cells in an order fixed by
-  the database (`flow/mirror.tcl`): `tarija_gpm`'s placement comes out byte
-  for byte as released, and the grade's always as the make of 2026-12-24
-  built it, which is not release 1.2's. The grade and its ECO level
-  therefore need a new release of their views and rows; until then
-  `rebuilt` fails at both. One smaller run-to-run difference remains in the
-  placement stage: in one of three runs 24 bytes of the database (what look
-  like two cell masters' instance headers created in the other order)
-  differed, with cells, nets and placement equal (record `runs/eco1.rst`,
-  section "Placement made repeatable").
+- Placement was not repeatable, and is now in the flow's own terms.
+  Placement's last step, OpenROAD's `optimize_mirroring`, chose differently
+  from run to run on the same input: five placement runs of the grade from
+  one floorplan database gave three sets of orientations of three cells (two
+  neighbouring `total` flops of lane 1, one XOR2), and the make at 3ca7601
+  failed `rebuilt` at the grade for that reason. The flow now mirrors cells
+  in an order fixed by the database (`flow/mirror.tcl`). With it
+  `tarija_gpm`'s placement comes out byte for byte as released, and the
+  grade's as in the make at 4d3dae5, which rebuilt release 1.2's grade views
+  exactly. Global route, detailed route and the clock tree stage gave
+  byte-identical databases when run again. One smaller run-to-run
+  difference remains in the placement stage: in one of three runs 24 bytes
+  of the database (what look like two cell masters' instance headers
+  created in the other order) differed, with cells, nets and placement
+  equal, and the clock tree and global route after it equal in DEF. Record
+  `runs/eco1.rst`, section "Placement made repeatable".
+- The base ECO round read sign-off parasitics from the checkout's
+  `build/signoff` where they existed, so a round rerun in a scratch or
+  reused build could read another layout's extraction. It now reads only
+  its start stage's own extraction, as it did in every make from an empty
+  build (`flow/eco.tcl`).
 - The ECO's first round repairs before the patch's nets have wires, so it
   cannot see what they cost; the second round repairs with sign-off's
   extraction of the first round's routed database. Both rounds time under the
