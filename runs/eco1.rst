@@ -521,3 +521,60 @@ of the make of 2026-12-24, which rebuilt release 1.2's views (``rebuilt``
 5 of 5 at the grade; section "Release run at 4d3dae5"), so it keeps the
 grade's released layout too. ``optimize_mirroring`` gave that placement in
 two of the five runs from one floorplan database.
+
+Release run at 4d3dae5
+----------------------
+
+``make signoff THREADS=8 RELEASE=1`` from an empty build at commit 4d3dae5,
+in a fresh clone (``/var/cache/tarija_gpm/rel13f``, its ``build`` a link to
+an empty folder), started at 02:42 on 2026-12-24. It ended at 06:47, after
+4 h 04 min, and ``make`` exited 0. The memory slots held at most two heavy
+jobs at a time: the grade's sign-off waited 90 s for a slot and
+``tarija_gpm_eco1``'s 1,245 s. The memory log's highest reading was 35.8 GB
+of 47 GB (05:46). From 02:50 to 03:55 the scratch runs of section
+"Placement made repeatable" ran beside it (up to 8 more threads and about
+8 GB); from 06:11 a run of ``.ci/run`` at 3f87333 did.
+
+Sign-off lines (each with ``--release``)::
+
+    SIGNOFF PASS tarija_gpm: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS tarija_gpm_1300mhz: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS tarija_gpm_eco1: 31 passed; not applicable: lock, antenna, levels
+    SIGNOFF PASS tarija_gpm_1300mhz_eco1: 31 passed; not applicable: lock, antenna, levels
+
+At every level ``rebuilt`` passed 5 of 5 and ``record`` 16 of 16, and at
+both ECO levels ``frozen`` passed 7 of 7. ``lock`` was not applicable:
+the clone stood outside the folder that holds the reference copy of the
+locked limits, so nothing was compared. The locked files did not change
+after 4d3dae5; ``signoff run signoff/LEVEL.toml --only lock`` from the
+main checkout at 3f87333 gave ``PASS lock`` at all four levels (3, 3, 2
+and 2 items).
+
+Figures, equal to the committed rows::
+
+    tarija_gpm:              setup_slack_ns=0.016906 hold_slack_ns=0.009989 power_mw=67.788 cell_area_um2=11593
+    tarija_gpm_1300mhz:      setup_slack_ns=0.006679 hold_slack_ns=0.005377 power_mw=76.532 cell_area_um2=11774
+    tarija_gpm_eco1:         setup_slack_ns=0.01401  hold_slack_ns=0.008792 power_mw=67.807 cell_area_um2=11599
+    tarija_gpm_1300mhz_eco1: setup_slack_ns=0.006679 hold_slack_ns=0.00456  power_mw=76.551 cell_area_um2=11780
+
+The grade's base ECO round stopped once on DRT-1231 at
+``g_lane[2].u_lane.orgw2[16]$_DFF_P_/SE`` and passed on its second attempt
+with 318 hold buffers (93,216 cells), as in release 1.2's runs. No round of
+the functional ECO stopped on DRT-1231. ``res_ready``: ``tarija_gpm_eco1``
++16.9 ps before routing and +14.0 ps at sign-off; the grade's ECO level
++27.0 and +9.3 ps, as before. Each level's own scripts passed (clock check
+at SS and FF, Vt mix, LEF pin check, views at an integrating level with its
+self-test), and the RTL's checks at the end passed for the released and the
+patched RTL (four-state reset, freeze check of 12 runs, lane token proof).
+
+The grade's placement in this run is the one that ``flow/mirror.tcl``
+gives (section "Placement made repeatable"). Its routed picture, drawn from
+this run's ``6_eco.odb`` by ``flow/image.tcl``, is byte for byte equal to
+the committed ``runs/img/grade_route.png``, so no picture changes.
+
+The earlier scratch chains' base ECO rounds (section "Release run at
+3ca7601") read ``build/signoff/tarija_gpm_1300mhz/parasitics`` relative
+to the checkout, which held sign-off output of another layout; in a make
+from an empty build that folder does not yet exist when the round runs.
+``flow/eco.tcl`` now reads only its start stage's extraction (3f87333), as
+every make from an empty build did.
