@@ -550,7 +550,7 @@ after 4d3dae5; ``signoff run signoff/LEVEL.toml --only lock`` from the
 main checkout at 3f87333 gave ``PASS lock`` at all four levels (3, 3, 2
 and 2 items).
 
-Figures, equal to the committed rows::
+Figures, equal to the committed rows at the precision printed::
 
     tarija_gpm:              setup_slack_ns=0.016906 hold_slack_ns=0.009989 power_mw=67.788 cell_area_um2=11593
     tarija_gpm_1300mhz:      setup_slack_ns=0.006679 hold_slack_ns=0.005377 power_mw=76.532 cell_area_um2=11774

@@ -23,10 +23,14 @@ round was killed out of memory in that run; its stages were rerun on the same
 build at the same commit and gave SIGNOFF PASS (31 passed) with own scripts
 passing. `signoff run signoff/LEVEL.toml --release` on that build passed at
 all four levels (record `runs/eco1.rst`). Release 1.2's levels are unchanged.
-A second clean `make signoff` at 3ca7601, with nothing else running, did not
-pass at all four: the make itself ran out of memory at the grade's ECO level,
-and the grade's layout came out different from the released one (see What is
-open).
+A second clean `make signoff` at 3ca7601 did not pass at all four levels
+(out of memory at the grade's ECO level, and the grade's placement came out
+different). A third, `make signoff THREADS=8 RELEASE=1` from an empty build
+at 4d3dae5, ran uninterrupted in 4 h 04 min, exited 0, and gave SIGNOFF
+PASS with `--release` at all four levels, `rebuilt` and `record` holding
+at each and `frozen` judged at the ECO levels; `lock` was not applicable in
+that clone and passed alone on the same locked files (record
+`runs/eco1.rst`, section "Release run at 4d3dae5").
 `signoff` is a required tool: it is the project's sign-off.
 
 ## Releases
@@ -40,6 +44,7 @@ carries no tags, so this table is the record of releases.
 | 1.1 | 4796abc | empty build, 8 threads, 1 h 45 min: SIGNOFF PASS, 30 passed; own scripts pass | SIGNOFF PASS, 31 passed | timing models that bound the block (a late and an early model a corner), a views check that fails on an optimistic model, the lane token proof for control mutant 91, stage stamps on content alone with their test; RTL, constraints and layout stages unchanged, layout figures equal to 1.0's |
 | 1.2 | aaff1a6 | empty build, both levels side by side on 8 threads each: SIGNOFF PASS at both, 31 passed each; own scripts pass | SIGNOFF PASS at both | the speed grade `tarija_gpm_1300mhz` at 769 ps from release 1.1's RTL, outline and pins (SLVT lane flops and SLVT in repair, 7.51% SLVT); the constraints take the period from the level; the clock check compares the mean arrival with release 1.1's; a LEF pin check; `tarija_gpm`'s figures unchanged |
 | 1.3 | 81da9ec | empty build, the four levels as `make signoff` builds them, 8 threads each: SIGNOFF PASS at `tarija_gpm`, `tarija_gpm_1300mhz` (31 passed each) and `tarija_gpm_eco1` (31 passed, rows recorded, equal to the committed ones); `tarija_gpm_1300mhz_eco1` killed out of memory in its first ECO round and its stages rerun on the same build: SIGNOFF PASS, 31 passed; own scripts pass | SIGNOFF PASS at all four: 31, 31, 32 and 32 passed (frozen and record judged at the ECO levels) | the ECO levels `tarija_gpm_eco1` and `tarija_gpm_1300mhz_eco1`: the weight-clamp flag in result bit 63, made by two ECO rounds on release 1.2's routed databases (43 cells added, none moved); release 1.2's levels unchanged |
+| 1.3, rerun | 4d3dae5 | empty build, `make signoff THREADS=8 RELEASE=1`, the four levels in one uninterrupted make, 4 h 04 min: SIGNOFF PASS at all four (30, 30, 31 and 31 passed; `lock` not applicable in that clone, `--only lock` passing at all four at 3f87333); own scripts pass | in the same make: `rebuilt` and `record` held at all four, `frozen` judged at the ECO levels | no RTL, view, limit or layout-stage change from 81da9ec: memory slots for the make's heavy jobs and `RELEASE=1` |
 
 ## Targets and results
 
@@ -94,16 +99,14 @@ are estimates.
 
 ## What is open
 
-- Release 1.3 is not one uninterrupted `make signoff`. At 81da9ec the
-  grade's ECO level was killed out of memory beside a `--release` run
-  started by hand, and its stages were rerun on the same build. At 3ca7601
-  a clean `make signoff` with nothing beside it failed at two levels
-  (record `runs/eco1.rst`, section "Release run at 3ca7601"). The grade's
-  ECO round was killed out of memory (46.9 GB of 47 GB in use, with two
-  sign-off runs of the make beside its detailed route). The make now gives
-  detailed routes, ECO rounds, the views' sessions and sign-off runs two
-  memory slots (`scripts/mem_slot.sh`), and has not yet run that way.
-  `RELEASE=1` runs each level's sign-off with `--release` in the same make.
+- No make from an empty build has run at the current commit. After
+  4d3dae5 the flow changed in two places: placement mirrors cells in a
+  fixed order (`flow/mirror.tcl`), and the base ECO round reads only its
+  start stage's extraction (`flow/eco.tcl`). Stage by stage, both gave the
+  released databases in the runs recorded (section "Placement made
+  repeatable"), and `.ci/run` passed at 3f87333, but the whole make has not
+  run with them. The make's memory slots (`scripts/mem_slot.sh`) held its
+  peak to 35.8 GB in the run at 4d3dae5.
 - Placement was not repeatable, and is now in the flow's own terms.
   Placement's last step, OpenROAD's `optimize_mirroring`, chose differently
   from run to run on the same input: five placement runs of the grade from
@@ -203,7 +206,10 @@ them. One level alone: `make signoff-level DESIGN=tarija_gpm_1300mhz`. For
 `tarija_gpm` alone, on 8 threads, a clean build took 1 h 37 min to
 1 h 45 min in the project's clean runs (record `runs/clean_run.rst`), and
 one rebuild outside these records took 3 h 26 min on a machine of the same
-kind.
+kind. All four levels (`make signoff THREADS=8`) took 4 h 04 min at 4d3dae5,
+with at most two detailed routes, ECO rounds, views sessions or sign-off
+runs at a time (`scripts/mem_slot.sh`) and 35.8 GB of memory at most
+(record `runs/eco1.rst`, section "Release run at 4d3dae5").
 
 `make stamp-test BUILD_DIR=<built folder>` checks the stage stamps of a whole build without running a stage (record `runs/stamp_test.rst`).
 
