@@ -495,6 +495,7 @@ level                result against the make's ``3_place.odb``
 ``tarija_gpm``       byte for byte equal (released placement, 26,006 mirrored)
 grade, run 1         equal in DEF; 24 bytes differ in the database file
 grade, run 2         byte for byte equal
+grade, runs 3 and 4  byte for byte equal (side by side, after the make ended)
 ==================== ========================================================
 
 The 24 bytes of the grade's first run lie in two places that look like the
@@ -577,4 +578,7 @@ The earlier scratch chains' base ECO rounds (section "Release run at
 to the checkout, which held sign-off output of another layout; in a make
 from an empty build that folder does not yet exist when the round runs.
 ``flow/eco.tcl`` now reads only its start stage's extraction (3f87333), as
-every make from an empty build did.
+every make from an empty build did. Run at 3f87333 on this make's
+``6_final.odb`` with the pin list of its first attempt (the last attempt
+alone, 8 threads), the grade's base ECO round inserted 318 hold buffers and
+wrote a ``6_eco.odb`` and ``6_eco.sdc`` byte for byte equal to this make's.

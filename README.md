@@ -103,9 +103,11 @@ are estimates.
   4d3dae5 the flow changed in two places: placement mirrors cells in a
   fixed order (`flow/mirror.tcl`), and the base ECO round reads only its
   start stage's extraction (`flow/eco.tcl`). Stage by stage, both gave the
-  released databases in the runs recorded (section "Placement made
-  repeatable"), and `.ci/run` passed at 3f87333, but the whole make has not
-  run with them. The make's memory slots (`scripts/mem_slot.sh`) held its
+  databases of the release make at 4d3dae5: the grade's placement byte for
+  byte in three of four runs (in DEF in the fourth), `tarija_gpm`'s in its
+  one run, and the grade's base ECO round byte for byte; `.ci/run` passed
+  at 3f87333. The whole make has not run with them (sections "Placement
+  made repeatable" and "Release run at 4d3dae5"). The make's memory slots (`scripts/mem_slot.sh`) held its
   peak to 35.8 GB in the run at 4d3dae5.
 - Placement was not repeatable, and is now in the flow's own terms.
   Placement's last step, OpenROAD's `optimize_mirroring`, chose differently
@@ -118,7 +120,7 @@ are estimates.
   grade's as in the make at 4d3dae5, which rebuilt release 1.2's grade views
   exactly. Global route, detailed route and the clock tree stage gave
   byte-identical databases when run again. One smaller run-to-run
-  difference remains in the placement stage: in one of three runs 24 bytes
+  difference remains in the placement stage: in one of four runs 24 bytes
   of the database (what look like two cell masters' instance headers
   created in the other order) differed, with cells, nets and placement
   equal, and the clock tree and global route after it equal in DEF. Record
