@@ -107,10 +107,11 @@ are estimates.
   byte in three of four runs (in DEF in the fourth), `tarija_gpm`'s in its
   one run, and the grade's base ECO round byte for byte; `.ci/run` passed
   at 3f87333. The whole make has not run with them (sections "Placement
-  made repeatable" and "Release run at 4d3dae5"). The make's memory slots (`scripts/mem_slot.sh`) held its
-  peak to 35.8 GB in the run at 4d3dae5.
-- Placement was not repeatable, and is now in the flow's own terms.
-  Placement's last step, OpenROAD's `optimize_mirroring`, chose differently
+  made repeatable" and "Release run at 4d3dae5"). The make's memory
+  slots (`scripts/mem_slot.sh`) held its peak to 35.8 GB in the run at
+  4d3dae5.
+- Placement was not repeatable; the flow's own mirroring step now makes
+  it so, up to the difference below. Placement's last step, OpenROAD's `optimize_mirroring`, chose differently
   from run to run on the same input: five placement runs of the grade from
   one floorplan database gave three sets of orientations of three cells (two
   neighbouring `total` flops of lane 1, one XOR2), and the make at 3ca7601
