@@ -111,8 +111,8 @@ are estimates.
   slots (`scripts/mem_slot.sh`) held its peak to 35.8 GB in the run at
   4d3dae5.
 - Placement was not repeatable; the flow's own mirroring step now makes
-  it so, up to the difference below. Placement's last step, OpenROAD's `optimize_mirroring`, chose differently
-  from run to run on the same input: five placement runs of the grade from
+  it so, up to the difference below. Placement's last step, OpenROAD's
+  `optimize_mirroring`, chose differently from run to run on the same input: five placement runs of the grade from
   one floorplan database gave three sets of orientations of three cells (two
   neighbouring `total` flops of lane 1, one XOR2), and the make at 3ca7601
   failed `rebuilt` at the grade for that reason. The flow now mirrors cells
