@@ -110,22 +110,23 @@ are estimates.
   made repeatable" and "Release run at 4d3dae5"). The make's memory
   slots (`scripts/mem_slot.sh`) held its peak to 35.8 GB in the run at
   4d3dae5.
-- Placement was not repeatable; the flow's own mirroring step now makes
-  it so, up to the difference below. Placement's last step, OpenROAD's
-  `optimize_mirroring`, chose differently from run to run on the same input: five placement runs of the grade from
-  one floorplan database gave three sets of orientations of three cells (two
-  neighbouring `total` flops of lane 1, one XOR2), and the make at 3ca7601
-  failed `rebuilt` at the grade for that reason. The flow now mirrors cells
-  in an order fixed by the database (`flow/mirror.tcl`). With it
-  `tarija_gpm`'s placement comes out byte for byte as released, and the
-  grade's as in the make at 4d3dae5, which rebuilt release 1.2's grade views
-  exactly. Global route, detailed route and the clock tree stage gave
-  byte-identical databases when run again. One smaller run-to-run
-  difference remains in the placement stage: in one of four runs 24 bytes
-  of the database (what look like two cell masters' instance headers
-  created in the other order) differed, with cells, nets and placement
-  equal, and the clock tree and global route after it equal in DEF. Record
-  `runs/eco1.rst`, section "Placement made repeatable".
+- Placement was not repeatable; the flow's own mirroring step now makes it
+  so, up to the difference below. Placement's last step, OpenROAD's
+  `optimize_mirroring`, chose differently from run to run on the same input:
+  five placement runs of the grade from one floorplan database gave three
+  sets of orientations of three cells (two neighbouring `total` flops of
+  lane 1, one XOR2), and the make at 3ca7601 failed `rebuilt` at the grade
+  for that reason. The flow now mirrors cells in an order fixed by the
+  database (`flow/mirror.tcl`). With it `tarija_gpm`'s placement comes out
+  byte for byte as released, and the grade's as in the make at 4d3dae5,
+  which rebuilt release 1.2's grade views exactly. Global route, detailed
+  route and the clock tree stage gave byte-identical databases when run
+  again. One smaller run-to-run difference remains in the placement stage:
+  in one of four runs 24 bytes of the database (what look like two cell
+  masters' instance headers created in the other order) differed, with
+  cells, nets and placement equal, and the clock tree and global route after
+  it equal in DEF. Record `runs/eco1.rst`, section "Placement made
+  repeatable".
 - The base ECO round read sign-off parasitics from the checkout's
   `build/signoff` where they existed, so a round rerun in a scratch or
   reused build could read another layout's extraction. It now reads only
