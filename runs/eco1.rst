@@ -582,3 +582,62 @@ every make from an empty build did. Run at 3f87333 on this make's
 ``6_final.odb`` with the pin list of its first attempt (the last attempt
 alone, 8 threads), the grade's base ECO round inserted 318 hold buffers and
 wrote a ``6_eco.odb`` and ``6_eco.sdc`` byte for byte equal to this make's.
+
+Release run at 835554c
+----------------------
+
+``make signoff THREADS=8 RELEASE=1`` from an empty build at commit 835554c,
+in a fresh clone under the same parent folder as the main checkout
+(``/work/rel14``, its ``build`` a link to an empty folder under
+``/var/cache``), started at 07:28 on 2026-12-24. It ended at 11:17, after
+3 h 50 min (13,786 s), and ``make`` exited 0. Nothing else ran beside it
+but a memory log and a few ``cmp`` runs on its databases. The grade's
+sign-off waited 75 s for a memory slot and ``tarija_gpm_eco1``'s 1,125 s.
+The memory log's highest reading was 33.7 GB of 47 GB (09:47).
+
+This is the first make from an empty build with the flow as it now stands:
+placement mirrors cells in the database's order (``flow/mirror.tcl``,
+ccbbd58), and the base ECO round reads only its start stage's extraction
+(``flow/eco.tcl``, 3f87333). The commits after 3f87333 change only records
+and the README.
+
+Sign-off lines (each with ``--release``)::
+
+    SIGNOFF PASS tarija_gpm: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS tarija_gpm_1300mhz: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS tarija_gpm_eco1: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS tarija_gpm_1300mhz_eco1: 32 passed; not applicable: antenna, levels
+
+At every level ``rebuilt`` passed 5 of 5, ``record`` 16 of 16 and ``lock``
+(3, 3, 2 and 2 items; judged this time, since the clone stood beside the
+reference copy of the locked limits), and at both ECO levels ``frozen``
+passed 7 of 7 and ``goals`` 4 of 4. Each level's own scripts passed (scan
+shift through the nine chains, clock check at SS and FF, Vt mix, floorplan
+check, LEF pin check with its self-test, views at an integrating level with
+its self-test), and the RTL's checks at the end passed for the released and
+the patched RTL (four-state reset, freeze check of 12 runs, lane token
+proof).
+
+Figures, equal to the committed rows at the precision printed::
+
+    tarija_gpm:              setup_slack_ns=0.016906 hold_slack_ns=0.009989 power_mw=67.788 cell_area_um2=11593
+    tarija_gpm_1300mhz:      setup_slack_ns=0.006679 hold_slack_ns=0.005377 power_mw=76.532 cell_area_um2=11774
+    tarija_gpm_eco1:         setup_slack_ns=0.01401  hold_slack_ns=0.008792 power_mw=67.807 cell_area_um2=11599
+    tarija_gpm_1300mhz_eco1: setup_slack_ns=0.006679 hold_slack_ns=0.00456  power_mw=76.551 cell_area_um2=11780
+
+Databases compared with ``cmp`` against the make at 4d3dae5: at both base
+levels ``2_floorplan.odb``, ``3_place.odb``, ``4_cts.odb``,
+``5_1_grt.odb``, ``6_final.odb`` and ``6_eco.odb``, and at both ECO levels
+``6_eco.odb``, are byte for byte equal. The grade's placement is thus
+byte for byte the make at 4d3dae5's in four of the five ordered placement
+runs so far (the fifth equal in DEF, section "Placement made repeatable").
+Since the routed databases are equal, the committed layout pictures stand
+for this run too.
+
+The grade's base ECO round stopped once on DRT-1231 at
+``g_lane[2].u_lane.orgw2[16]$_DFF_P_/SE`` and passed on its second attempt
+with 318 hold buffers, as in every clean build since release 1.2. No round
+of the functional ECO stopped on DRT-1231 at either level. ``res_ready``
+(``scripts/res_ready.tcl``): ``tarija_gpm_eco1`` +16.9 ps on the base,
++16.9 ps with the patch placed, +14.0 ps at sign-off; the grade's ECO level
++27.4, +27.0 and +9.3 ps; neither level's ``res_ready`` nets gain a pin.

@@ -16,21 +16,15 @@ its weights was above 8.
 <img src="runs/img/route.png" width="600" alt="routed tarija_gpm">
 
 **All four levels are signed off (release 1.3).** `make signoff THREADS=8
-ECO_RECORD=1` from an empty build at commit 81da9ec gave SIGNOFF PASS at
-`tarija_gpm`, `tarija_gpm_1300mhz` and `tarija_gpm_eco1` (31 passed each),
-and the project's own scripts passed. `tarija_gpm_1300mhz_eco1`'s first ECO
-round was killed out of memory in that run; its stages were rerun on the same
-build at the same commit and gave SIGNOFF PASS (31 passed) with own scripts
-passing. `signoff run signoff/LEVEL.toml --release` on that build passed at
-all four levels (record `runs/eco1.rst`). Release 1.2's levels are unchanged.
-A second clean `make signoff` at 3ca7601 did not pass at all four levels
-(out of memory at the grade's ECO level, and the grade's placement came out
-different). A third, `make signoff THREADS=8 RELEASE=1` from an empty build
-at 4d3dae5, ran uninterrupted in 4 h 04 min, exited 0, and gave SIGNOFF
-PASS with `--release` at all four levels, `rebuilt` and `record` holding
-at each and `frozen` judged at the ECO levels; `lock` was not applicable in
-that clone and passed alone on the same locked files (record
-`runs/eco1.rst`, section "Release run at 4d3dae5").
+RELEASE=1` from an empty build at commit 835554c ran uninterrupted in
+3 h 50 min, exited 0, and gave SIGNOFF PASS with `--release` at all four
+levels (31, 31, 32 and 32 passed): `lock`, `rebuilt` and `record` held at
+each, `frozen` was judged at both ECO levels, and the project's own scripts
+and the RTL's checks passed. Every routed database of that make is byte for
+byte equal to the make at 4d3dae5's, so release 1.2's levels and the
+committed views and pictures are unchanged (record `runs/eco1.rst`, section
+"Release run at 835554c"). Earlier runs toward release 1.3 are in the
+release table below.
 `signoff` is a required tool: it is the project's sign-off.
 
 ## Releases
@@ -45,6 +39,7 @@ carries no tags, so this table is the record of releases.
 | 1.2 | aaff1a6 | empty build, both levels side by side on 8 threads each: SIGNOFF PASS at both, 31 passed each; own scripts pass | SIGNOFF PASS at both | the speed grade `tarija_gpm_1300mhz` at 769 ps from release 1.1's RTL, outline and pins (SLVT lane flops and SLVT in repair, 7.51% SLVT); the constraints take the period from the level; the clock check compares the mean arrival with release 1.1's; a LEF pin check; `tarija_gpm`'s figures unchanged |
 | 1.3 | 81da9ec | empty build, the four levels as `make signoff` builds them, 8 threads each: SIGNOFF PASS at `tarija_gpm`, `tarija_gpm_1300mhz` (31 passed each) and `tarija_gpm_eco1` (31 passed, rows recorded, equal to the committed ones); `tarija_gpm_1300mhz_eco1` killed out of memory in its first ECO round and its stages rerun on the same build: SIGNOFF PASS, 31 passed; own scripts pass | SIGNOFF PASS at all four: 31, 31, 32 and 32 passed (frozen and record judged at the ECO levels) | the ECO levels `tarija_gpm_eco1` and `tarija_gpm_1300mhz_eco1`: the weight-clamp flag in result bit 63, made by two ECO rounds on release 1.2's routed databases (43 cells added, none moved); release 1.2's levels unchanged |
 | 1.3, rerun | 4d3dae5 | empty build, `make signoff THREADS=8 RELEASE=1`, the four levels in one uninterrupted make, 4 h 04 min: SIGNOFF PASS at all four (30, 30, 31 and 31 passed; `lock` not applicable in that clone, `--only lock` passing at all four at 3f87333); own scripts pass | in the same make: `rebuilt` and `record` held at all four, `frozen` judged at the ECO levels | no RTL, view, limit or layout-stage change from 81da9ec: memory slots for the make's heavy jobs and `RELEASE=1` |
+| 1.3, final | 835554c | empty build, `make signoff THREADS=8 RELEASE=1` beside the reference copy of the locked limits, the four levels in one uninterrupted make, 3 h 50 min: SIGNOFF PASS at all four (31, 31, 32 and 32 passed, `lock` judged); own scripts and RTL checks pass | in the same make: `lock`, `rebuilt` and `record` held at all four, `frozen` judged at the ECO levels | no RTL, view, limit or result change from 4d3dae5: placement mirrors cells in a fixed order (`flow/mirror.tcl`), the base ECO round reads only its start stage's extraction; every routed database equal to 4d3dae5's |
 
 ## Targets and results
 
@@ -84,7 +79,7 @@ targets (specification, section Functional ECO 1):
 
 | target | specification | `tarija_gpm_eco1`, measured | `tarija_gpm_1300mhz_eco1`, measured |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS and own scripts pass | SIGNOFF PASS, 31 passed (frozen judged, rows recorded and equal to the committed ones), own scripts pass, in release 1.3's run at 81da9ec (record `runs/eco1.rst`) | SIGNOFF PASS, 31 passed (frozen judged, rows recorded), own scripts pass, in release 1.3's run at 81da9ec, its stages rerun on the same build after an out-of-memory kill (record `runs/eco1.rst`) |
+| sign-off | SIGNOFF PASS and own scripts pass | SIGNOFF PASS with `--release`, 32 passed (`frozen`, `lock`, `rebuilt` and `record` judged), own scripts pass, in the make at 835554c (record `runs/eco1.rst`, section "Release run at 835554c") | SIGNOFF PASS with `--release`, 32 passed (`frozen`, `lock`, `rebuilt` and `record` judged), own scripts pass, in the make at 835554c (same record) |
 | setup at SS with 5% OCV, both modes | slack at least 0 at the base level's period | +14.0 ps func (release 1.2 +16.9), +127.3 ps shift | +6.7 ps func (release 1.2 +6.7, a released path), +121.0 ps shift |
 | hold at FF, both modes | slack at least 0, also on the new scan links | +8.8 ps (release 1.2 +10.0); new D and SI pins and links 15.7 ps or more at FF with sign-off's extraction (second round), no delay cell | +4.6 ps (release 1.2 +5.4); new pins and links 13.6 ps or more, no delay cell |
 | cells added, cells moved | at most 100, none | 43 added (34 gates, 9 flops), 1 removed, 0 resized, 0 moved, 107 nets rerouted | 43 added (34 gates, 9 flops; two of the gates made SLVT by the second round), 1 removed, 0 resized, 0 moved, 114 nets rerouted |
@@ -99,17 +94,6 @@ are estimates.
 
 ## What is open
 
-- No make from an empty build has run at the current commit. After
-  4d3dae5 the flow changed in two places: placement mirrors cells in a
-  fixed order (`flow/mirror.tcl`), and the base ECO round reads only its
-  start stage's extraction (`flow/eco.tcl`). Stage by stage, both gave the
-  databases of the release make at 4d3dae5: the grade's placement byte for
-  byte in three of four runs (in DEF in the fourth), `tarija_gpm`'s in its
-  one run, and the grade's base ECO round byte for byte; `.ci/run` passed
-  at 3f87333. The whole make has not run with them (sections "Placement
-  made repeatable" and "Release run at 4d3dae5"). The make's memory
-  slots (`scripts/mem_slot.sh`) held its peak to 35.8 GB in the run at
-  4d3dae5.
 - Placement was not repeatable; the flow's own mirroring step now makes it
   so, up to the difference below. Placement's last step, OpenROAD's
   `optimize_mirroring`, chose differently from run to run on the same input:
@@ -125,8 +109,9 @@ are estimates.
   in one of four runs 24 bytes of the database (what look like two cell
   masters' instance headers created in the other order) differed, with
   cells, nets and placement equal, and the clock tree and global route after
-  it equal in DEF. Record `runs/eco1.rst`, section "Placement made
-  repeatable".
+  it equal in DEF. The make at 835554c gave both levels' placements byte for
+  byte equal to the make at 4d3dae5's. Record `runs/eco1.rst`, sections
+  "Placement made repeatable" and "Release run at 835554c".
 - The base ECO round read sign-off parasitics from the checkout's
   `build/signoff` where they existed, so a round rerun in a scratch or
   reused build could read another layout's extraction. It now reads only
@@ -210,10 +195,11 @@ them. One level alone: `make signoff-level DESIGN=tarija_gpm_1300mhz`. For
 `tarija_gpm` alone, on 8 threads, a clean build took 1 h 37 min to
 1 h 45 min in the project's clean runs (record `runs/clean_run.rst`), and
 one rebuild outside these records took 3 h 26 min on a machine of the same
-kind. All four levels (`make signoff THREADS=8`) took 4 h 04 min at 4d3dae5,
-with at most two detailed routes, ECO rounds, views sessions or sign-off
-runs at a time (`scripts/mem_slot.sh`) and 35.8 GB of memory at most
-(record `runs/eco1.rst`, section "Release run at 4d3dae5").
+kind. All four levels (`make signoff THREADS=8 RELEASE=1`) took 4 h 04 min at
+4d3dae5 and 3 h 50 min at 835554c, with at most two detailed routes, ECO
+rounds, views sessions or sign-off runs at a time (`scripts/mem_slot.sh`)
+and 35.8 GB and 33.7 GB of memory at most (record `runs/eco1.rst`,
+sections "Release run at 4d3dae5" and "Release run at 835554c").
 
 `make stamp-test BUILD_DIR=<built folder>` checks the stage stamps of a whole build without running a stage (record `runs/stamp_test.rst`).
 
