@@ -378,7 +378,9 @@ together up to 36.7 GB (23:13). Detailed routes, ECO rounds, the views'
 sessions and full sign-off runs now each hold one of two memory slots
 (``scripts/mem_slot.sh``, commit 0b0e310), so at most two of them run at
 once; ``scripts/mem_slot_test.sh`` shows that a third job waits and that
-three slots fail the test. The make with slots has not yet run.
+three slots fail the test. The make with slots had not yet run at
+that point; it ran at 4d3dae5 and at 835554c (sections "Release run at
+4d3dae5" and "Release run at 835554c").
 
 Repeatability of the grade's layout. Each stage was run again on this
 build's own input database, 8 threads, in a scratch folder:
