@@ -386,9 +386,9 @@ Streams
 A transfer happens on a rising ``clk`` edge with valid and ready both high,
 and a source keeps valid and data stable until then. Every ready and valid
 output of the block comes from a register. The three input streams are
-independent, and a source must not wait for a result, or for a transfer on
-another stream, before it offers the data of a job whose descriptor it has
-sent.
+independent. A job's beats may come before its descriptor, and no source may
+wait for a result, or for a transfer on another stream, before offering a
+descriptor or a beat.
 
 ``res_ready`` must be high whenever the receiver has room, and must not wait
 for ``res_valid``. While it is low the whole search is frozen, so a receiver
@@ -424,9 +424,10 @@ reset alone    effect                                    what keeps working
 
 After a core reset the stream sources must discard every remaining beat of
 the lost jobs. The first beat that the block accepts on each stream is beat
-0 of the first new job. After a ring reset the first valid byte is byte 0 of
-a frame. The testbench resets each domain alone in mid-traffic
-(``test=core_reset``, ``test=ring_reset``).
+0 of the first new job. After a ring reset the ring node drops the bytes of
+its first ``ring_clk`` edges, and the first valid byte after them must be byte
+0 of a frame (specification, section Resets). The testbench resets each
+domain alone in mid-traffic (``test=core_reset``, ``test=ring_reset``).
 
 Register ring
 -------------
@@ -434,7 +435,8 @@ Register ring
 The ring is byte-serial on ``ring_clk``. A frame is six bytes on six
 consecutive cycles with ``ring_in_valid`` high, and each byte leaves on
 ``ring_out_data`` one ``ring_clk`` cycle after it arrives. A gap in the valid
-ends a frame.
+ends a frame, and frames may also follow each other with no gap
+(specification, section Register ring).
 
 ==== =========================================================
 byte content
@@ -455,12 +457,17 @@ name   address reset  content
 ====== ======= ====== ==========================================================
 CTRL   0x0     0x1    RW, [0] job accept enable
 STATUS 0x1     0x0    RO, [0] busy, [1] core in reset, [2] weight error (sticky)
-JOBS   0x2     0x0    RO, completed jobs
+JOBS   0x2     0x0    RO, jobs whose second result has been transferred
 HOLDS  0x3     0x0    RO, ``clk`` cycles with the hold asserted
 CLAMPS 0x4     0x0    RO, weights above 8 that were clamped
 ====== ======= ====== ==========================================================
 
 Other addresses read 0 and ignore writes. Counters are 32 bits and wrap.
+
+To drain the block, write job accept 0, wait 14 ``ring_clk`` cycles after the
+write's last byte, and read STATUS until busy is 0. Beats that the block took
+ahead of a descriptor that job accept now holds back keep busy at 1 until job
+accept is set again.
 
 Scan
 ----

@@ -55,10 +55,11 @@ Transfer rules
   last core reset.
 * ``org_ready`` and ``ref_ready`` are high when the stream's input buffer has
   room. Beats are taken as fast as the SRAMs are free, in job order.
-* The three input streams are independent. A source must not wait for a
-  result, or for a transfer on another stream, before offering the data of a
-  job whose descriptor it has sent. The block waits for a job's original and
-  windows, and the search of earlier jobs may be frozen meanwhile.
+* The three input streams are independent. A job's beats may come before its
+  descriptor. No source may wait for a result, or for a transfer on another
+  stream, before offering a descriptor or a beat. The block waits for a job's
+  original and windows, and the search of earlier jobs may be frozen
+  meanwhile.
 * ``res_ready`` must be high whenever the receiver has room, and must not wait
   for ``res_valid``. The search is frozen while it is low.
 
@@ -94,7 +95,7 @@ name   address reset  access
 ====== ======= ====== ===================================================
 CTRL   0x0     0x1    RW, bit 0 job accept
 STATUS 0x1     0x0    RO, busy, core in reset, weight error
-JOBS   0x2     0x0    RO, completed jobs
+JOBS   0x2     0x0    RO, jobs whose second result has been transferred
 HOLDS  0x3     0x0    RO, ``clk`` cycles with the hold asserted
 CLAMPS 0x4     0x0    RO, clamped weights
 ====== ======= ====== ===================================================
@@ -111,14 +112,17 @@ search reads of the current one                  low once it is full, until the 
                                                  on one bank in one cycle.
 original beats of a job while both halves are    The beats wait, with ``org_ready`` low, until the half
 busy                                             that the job needs is free. A 64x64 job waits for both.
-a job descriptor while two jobs are held         It stays in the two-entry job queue. ``job_ready`` falls
-                                                 once the queue is full.
+a job descriptor while the loader is full        The loader holds two jobs (or one 64x64 job) and the job
+                                                 queue two more, so the block takes up to four descriptors
+                                                 ahead of their data. ``job_ready`` falls once the queue
+                                                 is full.
 a ring write to CTRL during a core reset         The ring side keeps the value and sends it once the core
                                                  is out of reset and raises its control-needed flag.
 two ring writes to CTRL in quick succession      The core takes the last value. Values may be skipped, but
                                                  the final one always arrives.
-a ring read of a counter while the core counts   The read returns a copy taken by the last handshake,
-                                                 at most a few ring cycles old.
+a ring read of a counter while the core counts   The read returns the copy taken by the last handshake.
+                                                 The specification, section Register ring, bounds its
+                                                 age.
 ``res_ready`` low and the loader running dry     One hold serves both. The block resumes when neither
                                                  request is present.
 a core reset during a hold                       The reset reaches every register behind the clock gates,
@@ -136,7 +140,8 @@ Resets. In short, a core reset drops every job in flight and keeps the ring
 running, and a ring reset returns the control register to its default while
 the core keeps working. The first transfer after either reset is accepted as
 the start of new traffic: after a core reset, beat 0 of the first new job on
-each stream; after a ring reset, byte 0 of a frame.
+each stream; after a ring reset, byte 0 of a frame, once the ring node takes
+bytes (specification, section Resets).
 
 At the ECO levels a job lost in a core reset takes its clamp flag with it, so
 the results of the first jobs after the reset carry only the flags of those

@@ -192,9 +192,10 @@ module            content
 ================= ============================================================
 
 The lane count is the parameter LANES of ``tarija_gpm``. Four lanes are
-planned. The throughput requirement and its proportion to the lane count allow
-only four or five lanes (see Throughput), and the choice between them is made
-from the placed cell count at the first synthesis.
+planned. Two and three lanes miss the throughput requirement and six lanes
+miss its proportion to the lane count, so only four or five lanes are allowed
+(see Throughput), and the choice between them is made from the placed cell
+count at the first synthesis.
 
 Memories
 ~~~~~~~~
@@ -374,10 +375,13 @@ Core reset (``rst_n``):
 Ring reset (``ring_rst_n``):
 
 * While ``ring_rst_n`` is low, ``ring_out_valid`` is low and incoming frames are
-  dropped.
+  dropped. The node drops the bytes at the first two ``ring_clk`` edges after
+  ``ring_rst_n`` rises. The first valid byte after them must be byte 0 of a
+  frame.
 * The control register returns to its default. After release the ring side
-  sends the control values to the core. The core applies job accept at once,
-  which takes effect between jobs because it only gates ``job_ready``.
+  sends the control values to the core, which applies job accept when the
+  transfer arrives (see Register ring). It takes effect between jobs because
+  it only gates ``job_ready``.
 * The core keeps working. Counters in the core are not cleared.
 
 Register ring
@@ -402,29 +406,35 @@ acknowledge bit, performs a write, or replaces bytes 2 to 5 with the read
 data. A frame with acknowledge clear and a nonzero hop count leaves with the
 count decremented. An acknowledged frame passes unchanged. A gap in
 ``ring_in_valid`` ends a frame, and the next valid byte is taken as byte 0. A
-short frame performs no write. Its bytes that were already passed on keep their
+seventh consecutive valid byte is byte 0 of the next frame. A short frame
+performs no write. Its bytes that were already passed on keep their
 changes.
 
-========= ======== ======= =====================================================
+========= ======== ======= ===============================================================
 address   name     access  content
-========= ======== ======= =====================================================
+========= ======== ======= ===============================================================
 0x0       CTRL     RW      [0] job accept enable (reset 1), other bits read 0
 0x1       STATUS   RO      [0] busy, [1] core in reset, [2] weight error (sticky)
-0x2       JOBS     RO      completed jobs, 32-bit, wrapping
+0x2       JOBS     RO      jobs whose second result has been transferred, 32-bit, wrapping
 0x3       HOLDS    RO      ``clk`` cycles with ``hold_q1`` high, 32-bit, wrapping
 0x4       CLAMPS   RO      weights above 8 that were clamped, 32-bit, wrapping
 others    \-       \-      read 0, writes ignored
-========= ======== ======= =====================================================
+========= ======== ======= ===============================================================
 
-Busy is high while the block holds a job whose results have not all left.
-The status values are copied from the core to the ring side by a request and
-acknowledge handshake that repeats continuously, so a read returns a copy at
-most a few ring cycles old. While the core is in reset a read of STATUS
-returns only the core-in-reset bit, and JOBS, HOLDS and CLAMPS read 0.
+Busy is high from the first descriptor or beat of a job that the block takes
+until the job's last result has been transferred. The status values are
+copied from the core to the ring side by a request and acknowledge handshake
+that repeats continuously. A read returns a copy taken at most 10
+``ring_clk`` cycles before the frame's address byte. While the core is in
+reset a read of STATUS returns only the core-in-reset bit, and JOBS, HOLDS
+and CLAMPS read 0. The core-in-reset bit follows the core's reset by up to
+three ``ring_clk`` cycles and one ``clk`` cycle, and a core reset shorter than
+one ``ring_clk`` cycle may not show.
 
 The control register crosses to the core through the same kind of handshake,
 started after each write to CTRL, after a ring reset, and whenever the ring
-side sees the core's control-needed flag.
+side sees the core's control-needed flag. A write to CTRL reaches
+``job_ready`` within 4 ``ring_clk`` cycles of its last byte.
 
 Scan
 ~~~~
@@ -497,9 +507,10 @@ both partitions                                            7,188
 Rounds per partition are ceil(25/LANES) + 2*ceil(8/LANES): 11 at four lanes
 and 9 at five. The requirement is 7,500 cycles, a margin of 4.2% at four lanes.
 At five lanes the same CU needs about 5,900 cycles. Throughput in proportion
-to the lane count asks for 7,500 x 4 / LANES, which two, three and six lanes
-miss (13,400, 9,700 and 5,960 cycles against 15,000, 10,000 and 5,000), so
-only four and five lanes are allowed.
+to the lane count asks for 7,500 x 4 / LANES. Two and three lanes (13,400 and
+9,700 cycles) meet the proportion but miss 7,500 cycles, and six lanes miss
+the proportion (5,960 cycles against 5,000), so only four and five lanes are
+allowed.
 
 The testbench's sustained workload measures the steady interval between the
 second results of successive 32x32 jobs and prints it as

@@ -108,8 +108,9 @@ proc attach_sram_clocks {detached buffer_master} {
 }
 
 # CLOCK NET RULE
-# Clock nets route at double width and double spacing on M6 and M7. On M5 a double-width wire that meets a
-# default via breaks the RECTONLY rule, which the router then cannot clear, so M5 keeps the default width.
+# Clock nets route at double spacing on the layers of flow(clock_ndr_layers), M5 to M7 in the block's setup,
+# and at double width only on the layers of flow(clock_ndr_wide). The setup lists none, for the reason it
+# gives (M6.W.3), so clock nets keep the default width.
 proc apply_clock_ndr {} {
   global flow
   set tech [ord::get_db_tech]
